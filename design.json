@@ -1,0 +1,46 @@
+{
+  "top": "lisbon_nse",
+  "files": [
+    "rtl/nse_pkg.sv",
+    "rtl/nse_clock_gate.sv",
+    "rtl/nse_sync.sv",
+    "rtl/nse_reset_sync.sv",
+    "rtl/nse_coef_ram.sv",
+    "rtl/nse_hist_ram.sv",
+    "rtl/nse_lane.sv",
+    "rtl/nse_tile_ctrl.sv",
+    "rtl/nse_tile.sv",
+    "rtl/nse_apb_slave.sv",
+    "rtl/nse_reg_bank.sv",
+    "rtl/nse_apb_regs.sv",
+    "rtl/nse_sequencer.sv",
+    "rtl/nse_assembler.sv",
+    "rtl/nse_bcast_stage.sv",
+    "rtl/nse_feeder.sv",
+    "rtl/nse_collector.sv",
+    "rtl/nse_wave_xbar.sv",
+    "rtl/lisbon_nse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.14, "target_ns": 7.14},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lisbon_nse_tb",
+    "files": ["tb/lisbon_nse_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/nse_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "nse_tile"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/lisbon_nse/config.mk", "sdc": ["constraints/lisbon_nse_func.sdc"]},
+  "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
