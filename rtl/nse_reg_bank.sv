@@ -1,0 +1,324 @@
+// -----------------------------------------------------------------------------
+// nse_reg_bank.sv
+// Solver registers, tables and memory window on clk
+// -----------------------------------------------------------------------------
+module nse_reg_bank
+  import nse_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               preset_n,
+
+  // Handshake from pclk
+  input  logic               req,
+  input  logic [15:0]        req_addr,
+  input  logic [31:0]        req_wdata,
+  input  logic               req_write,
+  output logic               ack,
+  output logic [31:0]        rsp_rdata,
+  output logic               rsp_error,
+
+  // Control and tables
+  output logic               run,
+  output pass_entry_t        pass_shadow [PASSES],
+  output line_entry_t        line_shadow [ENDS],
+
+  // Solver status
+  input  logic               running,
+  input  logic               clearing,
+  input  logic               framing_error_set,
+  input  logic               tick_overflow_set,
+  input  logic               overrun_event,
+  input  logic [2:0]         pending,
+  input  logic [15:0]        step_count,
+  input  logic               run_clear,
+
+  // Memory window
+  output logic               mem_req,
+  output logic               mem_write,
+  output logic [3:0]         mem_target,
+  output logic [7:0]         mem_addr,
+  output logic               mem_half,
+  output logic [31:0]        mem_wdata,
+  input  logic               mem_done,
+  input  logic               mem_error,
+  input  logic [31:0]        mem_rdata
+);
+
+  // Register words (byte address / 4)
+  localparam logic [4:0] WORD_CONTROL = 5'd1;
+  localparam logic [4:0] WORD_STATUS  = 5'd2;
+  localparam logic [4:0] WORD_OVERRUN = 5'd3;
+  localparam logic [4:0] WORD_STEP    = 5'd4;
+
+  logic              req_seen;
+  logic              pclk_active;
+  logic              mem_busy;
+  logic              drop;
+  logic              take;
+  logic              finish;
+
+  logic [4:0]        word;
+  logic              reg_space;
+  logic              coef_space;
+  logic              hist_space;
+  logic              mem_space;
+  logic              sel_control;
+  logic              sel_status;
+  logic              sel_overrun;
+  logic              sel_step;
+  logic              sel_pass;
+  logic              sel_line;
+  logic [1:0]        pass_index;
+  logic [2:0]        line_index;
+
+  pass_entry_t       pass_wdata;
+  line_entry_t       line_wdata;
+  logic [ENDS-1:0]   line_blocks_pass;
+  logic              pass_refused;
+  logic              line_refused;
+  logic              reg_error;
+  logic [31:0]       reg_rdata;
+  logic              reg_commit;
+
+  pass_entry_t [PASSES-1:0] pass_table;
+  line_entry_t [ENDS-1:0]   line_table;
+
+  logic              framing_error;
+  logic              tick_overflow;
+  logic [7:0]        overrun;
+
+  // ---------------------------------------------------------------------------
+  // Handshake
+  // ---------------------------------------------------------------------------
+
+  nse_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_seen)
+  );
+
+  // The pclk reset view resets to 1 (out of reset). This is safe because req
+  // is low while pclk is in reset, and the view settles two edges later.
+  nse_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_preset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (preset_n),
+    .q     (pclk_active)
+  );
+
+  // Acknowledge
+  assign take   = req_seen & ~ack & ~mem_busy & pclk_active;
+  assign finish = (take & ~mem_space) | (mem_busy & mem_done & ~drop & pclk_active);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack <= 1'b0;
+    end else begin
+      if (~pclk_active | ~req_seen) begin
+        ack <= 1'b0;
+      end else if (finish) begin
+        ack <= 1'b1;
+      end
+    end
+  end
+
+  // Response data
+  always_ff @(posedge clk) begin
+    if (take & ~mem_space) begin
+      rsp_rdata <= reg_error ? '0 : reg_rdata;
+      rsp_error <= reg_error;
+    end else if (finish) begin
+      rsp_rdata <= mem_error ? '0 : mem_rdata;
+      rsp_error <= mem_error;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Memory window
+  // ---------------------------------------------------------------------------
+
+  // A memory access already issued is always waited for, also across presetn,
+  // so that its late mem_done cannot be taken for the next request. The answer
+  // is then dropped instead of acknowledged.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_req  <= 1'b0;
+      mem_busy <= 1'b0;
+      drop     <= 1'b0;
+    end else begin
+      mem_req <= take & mem_space;
+
+      if (take & mem_space) begin
+        mem_busy <= 1'b1;
+      end else if (mem_done) begin
+        mem_busy <= 1'b0;
+      end
+
+      if (mem_busy & mem_done) begin
+        drop <= 1'b0;
+      end else if (mem_busy & ~pclk_active) begin
+        drop <= 1'b1;
+      end
+    end
+  end
+
+  // Request fields, held until mem_done
+  always_ff @(posedge clk) begin
+    if (take & mem_space) begin
+      mem_write  <= req_write;
+      mem_target <= coef_space ? {1'b0, req_addr[13:11]} : {3'b100, req_addr[10]};
+      mem_addr   <= coef_space ? req_addr[10:3] : req_addr[9:2];
+      mem_half   <= coef_space & req_addr[2];
+      mem_wdata  <= req_wdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Address decode
+  // ---------------------------------------------------------------------------
+
+  assign word        = req_addr[6:2];
+  assign reg_space   = (req_addr[15:7] == '0) & (req_addr[1:0] == 2'b00);
+  assign coef_space  = (req_addr[15:14] == 2'b01) & (32'(req_addr[13:11]) < TILES) & (req_addr[1:0] == 2'b00);
+  assign hist_space  = (req_addr[15:11] == 5'b10000) & (req_addr[1:0] == 2'b00);
+  assign mem_space   = coef_space | hist_space;
+
+  assign sel_control = reg_space & (word == WORD_CONTROL);
+  assign sel_status  = reg_space & (word == WORD_STATUS);
+  assign sel_overrun = reg_space & (word == WORD_OVERRUN);
+  assign sel_step    = reg_space & (word == WORD_STEP);
+  assign sel_pass    = reg_space & (word[4:2] == 3'b010);
+  assign sel_line    = reg_space & (word[4:3] == 2'b10);
+  assign pass_index  = word[1:0];
+  assign line_index  = word[2:0];
+
+  // ---------------------------------------------------------------------------
+  // Write refusals
+  // ---------------------------------------------------------------------------
+
+  assign pass_wdata = pass_entry_t'(req_wdata[$bits(pass_entry_t)-1:0]);
+  assign line_wdata = line_entry_t'(req_wdata[$bits(line_entry_t)-1:0]);
+
+  // Enabled lines with delay 63 in the addressed pass
+  for (genvar e = 0; e < ENDS; e++) begin : g_line_check
+    assign line_blocks_pass[e] = line_table[e].enable
+                               & (line_table[e].pass == pass_index)
+                               & (line_table[e].delay == 6'd63);
+  end
+
+  // Slow phases (EVEN, ODD) have bit 1 set
+  assign pass_refused = pass_wdata.phase[1] & (|line_blocks_pass);
+  assign line_refused = line_wdata.enable
+                      & ((line_wdata.delay == 6'd0)
+                      | ((line_wdata.delay == 6'd63) & pass_table[line_wdata.pass].phase[1]));
+
+  // ---------------------------------------------------------------------------
+  // Register read and error
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    reg_rdata = '0;
+    reg_error = 1'b0;
+    if (sel_control) begin
+      reg_rdata[0] = run;
+    end else if (sel_status) begin
+      reg_rdata[0]   = running;
+      reg_rdata[1]   = clearing;
+      reg_rdata[2]   = framing_error;
+      reg_rdata[3]   = tick_overflow;
+      reg_rdata[6:4] = pending;
+    end else if (sel_overrun) begin
+      reg_rdata[7:0] = overrun;
+    end else if (sel_step) begin
+      reg_rdata[15:0] = step_count;
+    end else if (sel_pass) begin
+      reg_rdata[$bits(pass_entry_t)-1:0] = pass_table[pass_index];
+      reg_error = req_write & pass_refused;
+    end else if (sel_line) begin
+      reg_rdata[$bits(line_entry_t)-1:0] = line_table[line_index];
+      reg_error = req_write & line_refused;
+    end else begin
+      reg_error = 1'b1;
+    end
+  end
+
+  assign reg_commit = take & ~mem_space & req_write & ~reg_error;
+
+  // ---------------------------------------------------------------------------
+  // Control and status
+  // ---------------------------------------------------------------------------
+
+  // A hardware stop wins over a CONTROL write in the same cycle, and every
+  // status event wins over a clear in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run           <= 1'b0;
+      framing_error <= 1'b0;
+      tick_overflow <= 1'b0;
+      overrun       <= '0;
+    end else begin
+      if (run_clear) begin
+        run <= 1'b0;
+      end else if (reg_commit & sel_control) begin
+        run <= req_wdata[0];
+      end
+
+      if (framing_error_set) begin
+        framing_error <= 1'b1;
+      end else if (reg_commit & sel_status & req_wdata[2]) begin
+        framing_error <= 1'b0;
+      end
+
+      if (tick_overflow_set) begin
+        tick_overflow <= 1'b1;
+      end else if (reg_commit & sel_status & req_wdata[3]) begin
+        tick_overflow <= 1'b0;
+      end
+
+      if (reg_commit & sel_overrun) begin
+        overrun <= {7'd0, overrun_event};
+      end else if (overrun_event & (overrun != 8'hFF)) begin
+        overrun <= overrun + 8'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shadow tables
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_table <= '0;
+      line_table <= '0;
+    end else begin
+      for (int p = 0; p < PASSES; p++) begin
+        if (reg_commit & sel_pass & (pass_index == 2'(p))) begin
+          pass_table[p] <= pass_wdata;
+        end
+      end
+      for (int e = 0; e < ENDS; e++) begin
+        if (reg_commit & sel_line & (line_index == 3'(e))) begin
+          line_table[e] <= line_wdata;
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PASSES; p++) begin : g_pass_out
+    assign pass_shadow[p] = pass_table[p];
+  end
+
+  for (genvar e = 0; e < ENDS; e++) begin : g_line_out
+    assign line_shadow[e] = line_table[e];
+  end
+
+endmodule
