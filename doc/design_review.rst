@@ -1,0 +1,127 @@
+=========================
+LISBON-NSE design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed twice. The first review (R1 to R16) worked concrete cases through the plan against the requirements: ordinary operation, limits, errors and mode changes, and the budgets. The second review (S1 to S6) worked cases through the fixed plan. Every finding comes with the case that fails, and each fix is now part of the LISBON-NSE specification. A finding is serious when its case gives wrong results, loses data or hangs the block, and minor otherwise. The findings are listed below, with the testbench run or flow run that covers each. Runs marked planned do not exist yet.
+
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| ID  | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                 |
++=====+==============================================+==========+==============================================+============================+
+| R1  | ``presetn`` falls while a memory write A     | Serious  | Handshake flops cleared by either reset and  | reset_apb, reset_clk,      |
+|     | waits for the SRAM. The ``pclk`` side clears |          | released through synchronizers, data         | reset_both                 |
+|     | its flops and starts write B, the ``clk``    |          | registers without reset, ``pslverr`` while   |                            |
+|     | side finishes A and raises ``ack``, and B is |          | the other side is in reset, a minimum reset  |                            |
+|     | taken as done and lost.                      |          | length.                                      |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R2  | After ``rst_n`` alone the producer still     | Serious  | Bit 31 marks the first word of a step, a     | reset_clk, framing         |
+|     | sends the rest of the interrupted step, so   |          | mismatch discards up to the next mark and    |                            |
+|     | every later step is shifted by those words   |          | sets FRAMING_ERROR, the solver waits for     |                            |
+|     | without an error. The rings hold waves of    |          | RUN, and the rings are zeroed on RUN.        |                            |
+|     | other step numbers.                          |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R3  | A step that overran its tick took the new    | Serious  | Ticks counted outside every stalled group, a | steps, stalls, lines       |
+|     | pass table half-way through. A tick caught   |          | step starts only after the previous step is  |                            |
+|     | by a stalled flop was lost. With a delay of  |          | complete, tables and step number switch at   |                            |
+|     | 1 the next step read slot s + 1 before it    |          | the start, overrun count, write slot from    |                            |
+|     | was written.                                 |          | the step of each voltage.                    |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R4  | A pass on alternate steps writes its wave    | Serious  | A slow line end is written into slots s + d  | lines                      |
+|     | only on its own steps, so a fast far end     |          | and s + d + 1, with delays of 1 to 62, and   |                            |
+|     | reads slots that were never written, and two |          | the model holds waves the same way.          |                            |
+|     | slow passes on opposite phases never         |          |                                              |                            |
+|     | exchange waves.                              |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R5  | In shift mode the reset retiming flops are   | Serious  | A ``test_mode`` multiplexer after the last   | scan shift simulation      |
+|     | scan flops, so a 0 shifted through the last  |          | flop of every reset tree selects the reset   | (planned)                  |
+|     | one resets tile k and chains 2k and 2k + 1   |          | pin.                                         |                            |
+|     | unload zeros.                                |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R6  | An SRAM access in a stalled cycle overwrote  | Serious  | A_MEN is low while the feeder's stall copy   | stalls, apb_stall          |
+|     | the column that existed only on A_DOUT, and  |          | is set, APB accesses only in bubbles,        |                            |
+|     | one tile used the wrong coefficients.        |          | read-back data in its own register.          |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R7  | The stall was decided for the next load, one | Serious  | ``stall_next`` in cycle t decides edge t + 2 | stalls, one_column         |
+|     | edge too late. With one word left and        |          | without counting words that arrive in cycle  |                            |
+|     | ``src_valid`` low, column 11 took a stale    |          | t, and the result rule acts while the last   |                            |
+|     | FIFO head, and a one-column pass after a     |          | column is at I6.                             |                            |
+|     | full pass overwrote undrained results.       |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R8  | With a 15% stall budget at the tile pin, a   | Serious  | ``stall`` and ``rd_sel`` take 30% in, and    | flat timing of the stall   |
+|     | site copy 0.7 ns late and 0.43 ns of         |          | each site flop is clocked from the branch    | path (planned), tile       |
+|     | clock-to-Q put the stall at the pin at 1.15  |          | that feeds its tile.                         | placement timing (planned) |
+|     | ns against 1.07 ns.                          |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R9  | After a single pass of 48 columns the I4     | Serious  | Valid, first and last flops load on every    | one_column                 |
+|     | gate closed with valid and last still set,   |          | edge that is not stalled, and only data      |                            |
+|     | so the accumulator kept adding and the       |          | registers are gated by valid.                |                            |
+|     | result register reloaded during readout.     |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R10 | With ``LANES`` = 3, ``macs_per_cycle`` is 18 | Minor    | None. ``LANES`` = 4 is planned, and a build  | workload                   |
+|     | against the goal of 24.                      |          | with 3 would stand as a listed miss.         |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R11 | A line delay of 0 acts as 0 or 64 steps,     | Minor    | An enabled LINE write with DELAY = 0 is      | apb                        |
+|     | depending on the pass order.                 |          | refused with ``pslverr``.                    |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R12 | "Inputs registered at the pins" also took in | Minor    | The registered tile inputs are named         | tile placement timing      |
+|     | ``rst_n``, ``scan_en``, ``test_mode`` and    |          | (``op_*`` and ``coef_data``).                | (planned)                  |
+|     | ``scan_in``.                                 |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R13 | A source FIFO write side inside a stalled    | Minor    | The FIFO write side, ``src_ready``, the tick | stalls                     |
+|     | group hangs the block at the first dry       |          | counting and the readout lie outside every   |                            |
+|     | stall.                                       |          | stalled group.                               |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R14 | One broadcast stage at the channel midpoint  | Minor    | Each stage sits where its two hops are       | top placement timing       |
+|     | made the longer hop at least 1,343 um        |          | equal, about 960 um at most.                 | (planned), flat timing of  |
+|     | against 1,100 um.                            |          |                                              | the broadcast paths        |
+|     |                                              |          |                                              | (planned), floorplan check |
+|     |                                              |          |                                              | (planned)                  |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R15 | A 590 x 585 um tile is 58.7% full with no    | Minor    | The core is sized for 58% and the margin     | floorplan check (planned)  |
+|     | core margin and 66% with the stock margin.   |          | added, giving a tile of about 600 x 598 um   |                            |
+|     |                                              |          | and an outline of about 3,980 x 995 um.      |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R16 | ``rd_sel`` at 30% in could not be driven     | Minor    | ``rd_sel`` is registered at each site.       | flat timing of the tile    |
+|     | from the hub to the farthest tile, about     |          |                                              | ports (planned), tile      |
+|     | 1,933 um away.                               |          |                                              | placement timing (planned) |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| S1  | A coefficient access waits for a bubble.     | Serious  | An access that has waited 256 stalled cycles | apb_stall                  |
+|     | During a stall that does not end, such as a  |          | is cancelled with ``pslverr`` and no effect. |                            |
+|     | dry source, no bubble comes, ``pready``      |          |                                              |                            |
+|     | stays low and the APB bus is blocked for     |          |                                              |                            |
+|     | good.                                        |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| S2  | The result rule acted only while the last    | Serious  | A second term keeps the stall up while the   | stalls, one_column         |
+|     | column was at I6. Once that column was held  |          | last column waits at I7 and results are      |                            |
+|     | at I7 the stall fell after one cycle, and    |          | undrained.                                   |                            |
+|     | the column moved on to I8 over undrained     |          |                                              |                            |
+|     | voltages.                                    |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| S3  | Nothing cleared the rings at a start, so the | Serious  | The rings are zeroed after RUN is set,       | steps, lines               |
+|     | first steps read history slots that no step  |          | before the first step, and the model starts  |                            |
+|     | had written and used whatever the macros     |          | from zero waves.                             |                            |
+|     | held.                                        |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| S4  | A reset cleared the other domain's handshake | Serious  | Each side brings the other domain's reset    | reset_clk, reset_apb,      |
+|     | flop asynchronously, so it could change next |          | assertion in through a synchronizer and      | reset_both                 |
+|     | to the sampling edge of the logic and        |          | clears its own handshake flops synchronously |                            |
+|     | synchronizer that read it.                   |          | with it.                                     |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| S5  | A step could start while the collector still | Serious  | A step starts only after the previous step's | steps, stalls              |
+|     | read out the last pass of the previous step, |          | results have been read out and accepted and  |                            |
+|     | so the new tables took effect for those      |          | its history writes have been made.           |                            |
+|     | results and their waves.                     |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| S6  | One pending-tick flop held one tick. A       | Serious  | A counter of up to 7 pending ticks. A tick   | steps, stalls              |
+|     | second tick during a long stall was lost,    |          | at 7 sets TICK_OVERFLOW and clears RUN.      |                            |
+|     | and the solver stayed one step behind its    |          |                                              |                            |
+|     | source from then on.                         |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+
+
+2. Runs
+=======
+
+The testbench runs named above are those of the LISBON-NSE specification, section 14. The flow runs are the placement timing of the tile and of the top, the flat timing of the stall and broadcast paths and of the tile ports (``scripts/flat_timing.tcl``), the floorplan check (``scripts/check_floorplan.py``) and the scan shift simulation through every chain. Their results are kept in runs/.
