@@ -276,7 +276,7 @@ Port              Direction  Width        Use                                   
 ``coef_data``     in         16 x LANES   lane l in bits 16l + 15 to 16l, registered     50% in, 3.57 ns
 ``stall``         in         1            holds every tile register while high           30% in, 2.14 ns
 ``rd_sel``        in         2            lane whose result appears on ``rd_data``       30% in, 2.14 ns
-``rd_data``       out        24           result register of lane ``rd_sel``             50% out, 3.57 ns
+``rd_data``       out        24           result register of lane ``rd_sel``             30% out, 2.14 ns
 ``scan_en``       in         1            scan enable and clock-gate test enable         static in ``func``
 ``test_mode``     in         1            reset bypass                                   static in ``func``
 ``scan_in``       in         2            chains 2k and 2k + 1 of tile k                 ``shift`` only

@@ -301,10 +301,10 @@ Tile ports                             Budget       Reason
 =====================================  ===========  =======================================================
 ``stall``, ``rd_sel``                  30% in       driven from site flops, within the 0.7 ns skew
 ``op_*``, ``coef_data``                50% in       registered at the pins, driven from I3 over the channel
-``rd_data``                            50% out      captured by the site's chain register
+``rd_data``                            30% out      captured by the site's chain register at the pin edge
 =====================================  ===========  =======================================================
 
-Because ``rd_data`` is a multiplexer of result registers selected by ``rd_sel``, the path from ``rd_sel`` to ``rd_data`` inside the tile gets the remaining 20% of the period (1.43 ns). Both levels model every input as driven by ``sg13g2_buf_4`` and every output as loaded with 10 fF, and the drivers of ports are held to drive 8 at most.
+Because ``rd_data`` is a multiplexer of result registers selected by ``rd_sel``, the path from ``rd_sel`` to ``rd_data`` crosses the tile within one cycle. The first figure of 50% out left it 1.43 ns, and the placed tile missed that by 0.22 ns (run 2). The site's chain register stands in the channel right at the tile's north edge, so the output budget was cut to 30% (2.14 ns), which leaves the multiplexer 2.86 ns. Both levels model every input as driven by ``sg13g2_buf_4`` and every output as loaded with 10 fF, and the drivers of ports are held to drive 8 at most.
 
 The planned cell counts are 15,000 for the tile and 14,000 for the top's own logic, and the limits hold a ceiling of twice each. The measured counts come from the run records.
 

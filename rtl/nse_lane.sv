@@ -193,14 +193,16 @@ module nse_lane
   // I7: accumulator
   // ---------------------------------------------------------------------------
   logic [ACC_W-1:0] accumulator;
-  logic [ACC_W-1:0] addend;
   logic [ACC_W-1:0] product_extended;
+  logic [ACC_W-1:0] sum;
 
-  assign addend           = first ? '0 : accumulator;
   assign product_extended = {{(ACC_W - PROD_W){product[PROD_W-1]}}, product};
+  assign sum              = accumulator + product_extended;
 
+  // The first-column select comes after the adder, so its wide fanout
+  // settles while the carry chain runs.
   always_ff @(posedge accumulate_clk) begin
-    accumulator <= addend + product_extended;
+    accumulator <= first ? product_extended : sum;
   end
 
   // ---------------------------------------------------------------------------

@@ -16,3 +16,42 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Solver tile, hardened on its own; views from its placed database for now
+[[macro]]
+name = "nse_tile"
+lef  = "build/nse_tile/abstract/nse_tile.lef"
+lib  = { slow = "build/nse_tile/abstract/nse_tile_slow.lib", typical = "build/nse_tile/abstract/nse_tile_typ.lib", fast = "build/nse_tile/abstract/nse_tile_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/lisbon_nse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lisbon_nse_shift.sdc"]
+
+# Test ports and shift-mode budgets, as derived in the specification
+[[timing.port]]
+name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes      = ["func"]
+input_pct  = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes      = ["shift"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10

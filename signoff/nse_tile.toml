@@ -9,3 +9,40 @@ design  = "designs/nse_tile.json"
 synth = "build/nse_tile/synth/1_synth.v"
 odb   = "build/nse_tile/final/final.odb"
 gds   = "build/nse_tile/final/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/nse_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nse_tile_shift.sdc"]
+
+# Port budgets, as derived in the specification
+[[timing.port]]
+name      = ["op_valid", "op_first", "op_last", "op_data*", "coef_data*"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name      = ["stall", "rd_sel*"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name       = ["rd_data*"]
+output_pct = [0, 30]
+
+[[timing.port]]
+name       = ["scan_in*"]
+input_pct  = [0, 80]
+
+[[timing.port]]
+name       = ["scan_out*"]
+output_pct = [0, 80]
+
+[[timing.port]]
+name      = "*"
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]

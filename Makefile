@@ -1,0 +1,168 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Stage-by-stage build of the tile and the top
+# -----------------------------------------------------------------------------
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_THREADS ?= 4
+OPENROAD     ?= openroad
+SIGNOFF      ?= signoff
+PYTHON       ?= python3
+export FLOW_THREADS
+
+BUILD := build
+HASH  := $(BUILD)/hash
+
+# -----------------------------------------------------------------------------
+# Content hashes
+# -----------------------------------------------------------------------------
+# A checkout is laid anew with fresh dates, so stages depend on stamps that
+# hold a source file's hash. A stamp is rewritten only when that content
+# changes, and its date then moves the stages behind it.
+$(HASH)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+hashes = $(patsubst %,$(HASH)/%.sha,$(1))
+
+# One OpenROAD stage: LEVEL, STAGE
+define openroad_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	rm -f $(BUILD)/$(1)/$(2).odb
+	$(OPENROAD) -exit -no_init flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1
+	@test -f $(BUILD)/$(1)/$(2).odb
+endef
+
+# Synthesis in the stock flow: LEVEL
+define orfs_synth
+	rm -rf $(BUILD)/$(1)/orfs
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/synth
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs NUM_CORES=$(FLOW_THREADS) \
+	  do-yosys-canonicalize do-yosys > $(BUILD)/$(1)/logs/synth.log 2>&1
+	cp $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/synth/1_synth.v
+	cp $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/synth_stat.txt $(BUILD)/$(1)/synth/synth_stat.txt
+endef
+
+# Placement picture: LEVEL, LEFs. OpenROAD writes the DEF and KLayout draws it.
+KIT       := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LEFS  := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+define image
+	@mkdir -p $(BUILD)/$(1)/images
+	IMAGE_DB=$(BUILD)/$(1)/place.odb IMAGE_DEF=$(BUILD)/$(1)/images/place.def \
+	  $(OPENROAD) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/logs/image.log 2>&1
+	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/$(1)/images/place.def \
+	  -rd png=$(BUILD)/$(1)/images/place.png -rd "lefs=$(2)" \
+	  -rd map_file=$(KIT)/sg13g2.map -rd lyp=$(KIT)/sg13g2.lyp >> $(BUILD)/$(1)/logs/image.log 2>&1
+endef
+
+COMMON_TCL := flow/setup.tcl flow/tracks.tcl
+SCAN_TCL   := flow/scan_chains.tcl
+
+# -----------------------------------------------------------------------------
+# Tile
+# -----------------------------------------------------------------------------
+TILE     := $(BUILD)/nse_tile
+TILE_RTL := rtl/nse_pkg.sv rtl/nse_clock_gate.sv rtl/nse_reset_sync.sv \
+            rtl/nse_lane.sv rtl/nse_tile_ctrl.sv rtl/nse_tile.sv
+TILE_SDC := constraints/nse_tile_func.sdc
+TILE_SET := flow/nse_tile/settings.tcl $(COMMON_TCL) $(TILE_SDC)
+
+$(TILE)/synth/1_synth.v: $(call hashes,$(TILE_RTL) $(TILE_SDC) flow/nse_tile/config.mk)
+	$(call orfs_synth,nse_tile)
+
+$(TILE)/floorplan.odb: $(TILE)/synth/1_synth.v $(call hashes,flow/nse_tile/floorplan.tcl $(TILE_SET))
+	$(call openroad_stage,nse_tile,floorplan)
+
+$(TILE)/scan.odb: $(TILE)/floorplan.odb $(call hashes,flow/nse_tile/scan.tcl $(SCAN_TCL) $(TILE_SET))
+	$(call openroad_stage,nse_tile,scan)
+
+$(TILE)/pdn.odb: $(TILE)/scan.odb $(call hashes,flow/nse_tile/pdn.tcl $(TILE_SET))
+	$(call openroad_stage,nse_tile,pdn)
+
+$(TILE)/place.odb: $(TILE)/pdn.odb $(call hashes,flow/nse_tile/place.tcl $(SCAN_TCL) $(TILE_SET))
+	$(call openroad_stage,nse_tile,place)
+
+# Timing views, each corner in its own session
+TILE_VIEWS := $(TILE)/abstract/nse_tile.lef \
+              $(foreach corner,slow typ fast,$(TILE)/abstract/nse_tile_$(corner).lib)
+
+$(TILE_VIEWS) &: $(TILE)/place.odb $(call hashes,flow/nse_tile/abstract.tcl constraints/nse_tile_func.sdc $(COMMON_TCL))
+	@mkdir -p $(TILE)/abstract $(TILE)/logs
+	rm -f $(TILE_VIEWS)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init flow/nse_tile/abstract.tcl \
+	    > $(TILE)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	@for view in $(TILE_VIEWS); do test -f $$view || exit 1; done
+
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-abstract tile-early tile-check tile-image
+tile-synth:     $(TILE)/synth/1_synth.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-scan:      $(TILE)/scan.odb
+tile-pdn:       $(TILE)/pdn.odb
+tile-place:     $(TILE)/place.odb
+tile-abstract:  $(TILE_VIEWS)
+
+tile-early: $(TILE)/place.odb
+	$(SIGNOFF) run signoff/nse_tile.toml --early $(TILE)/place.odb
+
+tile-check: $(TILE)/place.odb
+	CHECK_LEVEL=nse_tile $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+tile-image: $(TILE)/place.odb
+	$(call image,nse_tile,$(KIT_LEFS))
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+TOP     := $(BUILD)/lisbon_nse
+TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_SDC := constraints/lisbon_nse_func.sdc
+TOP_SET := $(call hashes,flow/lisbon_nse/settings.tcl $(COMMON_TCL) $(TOP_SDC)) $(TILE_VIEWS)
+
+$(TOP)/synth/1_synth.v: $(call hashes,$(TOP_RTL) $(TOP_SDC) flow/lisbon_nse/config.mk) $(TILE_VIEWS)
+	$(call orfs_synth,lisbon_nse)
+
+$(TOP)/floorplan.odb: $(TOP)/synth/1_synth.v $(call hashes,flow/lisbon_nse/floorplan.tcl) $(TOP_SET)
+	$(call openroad_stage,lisbon_nse,floorplan)
+
+$(TOP)/scan.odb: $(TOP)/floorplan.odb $(call hashes,flow/lisbon_nse/scan.tcl $(SCAN_TCL)) $(TOP_SET)
+	$(call openroad_stage,lisbon_nse,scan)
+
+$(TOP)/pdn.odb: $(TOP)/scan.odb $(call hashes,flow/lisbon_nse/pdn.tcl) $(TOP_SET)
+	$(call openroad_stage,lisbon_nse,pdn)
+
+$(TOP)/place.odb: $(TOP)/pdn.odb $(call hashes,flow/lisbon_nse/place.tcl $(SCAN_TCL)) $(TOP_SET)
+	$(call openroad_stage,lisbon_nse,place)
+
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-early top-check top-image
+top-synth:     $(TOP)/synth/1_synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-scan:      $(TOP)/scan.odb
+top-pdn:       $(TOP)/pdn.odb
+top-place:     $(TOP)/place.odb
+
+top-early: $(TOP)/synth/1_synth.v
+	$(SIGNOFF) run signoff/lisbon_nse.toml --early $(TOP)/synth/1_synth.v
+
+top-check: $(TOP)/place.odb
+	CHECK_LEVEL=lisbon_nse $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+top-image: $(TOP)/place.odb
+	$(call image,lisbon_nse,$(KIT_LEFS) $(SRAM_LEFS) $(TILE)/abstract/nse_tile.lef)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+.PHONY: ci-flow
+ci-flow: tile-place tile-check tile-early top-early

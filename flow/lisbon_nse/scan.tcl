@@ -1,0 +1,26 @@
+# -----------------------------------------------------------------------------
+# scan.tcl
+# Top level scan flop replacement
+# -----------------------------------------------------------------------------
+source flow/setup.tcl
+source flow/lisbon_nse/settings.tcl
+source flow/scan_chains.tcl
+
+read_views [concat [sram_lefs] [list $tile_dir/nse_tile.lef]]
+read_corner slow [concat [sram_libs slow] [list $tile_dir/nse_tile_slow.lib]]
+read_db $build_dir/floorplan.odb
+read_constraints $func_sdc
+
+# On this kit scan_replace crashes once the power grid exists, so it runs
+# here. The chains are stitched after global placement.
+scan_replace
+connect_scan_enable scan_en
+
+set plain [llength [get_cells -filter "ref_name =~ sg13g2_dfrbp*"]]
+if {$plain} {
+  utl::error FLW 30 "$plain flops have no scan twin"
+}
+utl::info FLW 31 "[llength [scan_flops]] scan flops"
+
+report_design_area
+write_db $build_dir/scan.odb
