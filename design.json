@@ -34,7 +34,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=one_column +seed=3",
+      "+test=reset_clk +seed=4",
+      "+test=reset_apb +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=apb +seed=7",
+      "+test=apb_stall +seed=8",
+      "+test=steps +seed=9",
+      "+test=lines +seed=10",
+      "+test=extremes +seed=11",
+      "+test=framing +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/nse_model.py",

@@ -35,6 +35,8 @@ module nse_apb_regs
   input  logic               overrun_event,
   input  logic [2:0]         pending,
   input  logic [15:0]        step_count,
+  input  logic               step_done,
+  input  logic [15:0]        step_cycles,
   input  logic               run_clear,
 
   // Memory window
@@ -112,6 +114,8 @@ module nse_apb_regs
     .overrun_event     (overrun_event),
     .pending           (pending),
     .step_count        (step_count),
+    .step_done         (step_done),
+    .step_cycles       (step_cycles),
     .run_clear         (run_clear),
     .mem_req           (mem_req),
     .mem_write         (mem_write),

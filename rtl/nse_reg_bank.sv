@@ -31,6 +31,8 @@ module nse_reg_bank
   input  logic               overrun_event,
   input  logic [2:0]         pending,
   input  logic [15:0]        step_count,
+  input  logic               step_done,
+  input  logic [15:0]        step_cycles,
   input  logic               run_clear,
 
   // Memory window
@@ -50,6 +52,8 @@ module nse_reg_bank
   localparam logic [4:0] WORD_STATUS  = 5'd2;
   localparam logic [4:0] WORD_OVERRUN = 5'd3;
   localparam logic [4:0] WORD_STEP    = 5'd4;
+  localparam logic [4:0] WORD_CYCLES  = 5'd5;
+  localparam logic [4:0] WORD_MAX     = 5'd6;
 
   logic              req_seen;
   logic              pclk_active;
@@ -67,6 +71,8 @@ module nse_reg_bank
   logic              sel_status;
   logic              sel_overrun;
   logic              sel_step;
+  logic              sel_cycles;
+  logic              sel_max;
   logic              sel_pass;
   logic              sel_line;
   logic [1:0]        pass_index;
@@ -87,6 +93,9 @@ module nse_reg_bank
   logic              framing_error;
   logic              tick_overflow;
   logic [7:0]        overrun;
+  logic [15:0]       last_cycles;
+  logic [15:0]       max_cycles;
+  logic              run_start;
 
   // ---------------------------------------------------------------------------
   // Handshake
@@ -195,6 +204,8 @@ module nse_reg_bank
   assign sel_status  = reg_space & (word == WORD_STATUS);
   assign sel_overrun = reg_space & (word == WORD_OVERRUN);
   assign sel_step    = reg_space & (word == WORD_STEP);
+  assign sel_cycles  = reg_space & (word == WORD_CYCLES);
+  assign sel_max     = reg_space & (word == WORD_MAX);
   assign sel_pass    = reg_space & (word[4:2] == 3'b010);
   assign sel_line    = reg_space & (word[4:3] == 2'b10);
   assign pass_index  = word[1:0];
@@ -239,6 +250,10 @@ module nse_reg_bank
       reg_rdata[7:0] = overrun;
     end else if (sel_step) begin
       reg_rdata[15:0] = step_count;
+    end else if (sel_cycles) begin
+      reg_rdata[15:0] = last_cycles;
+    end else if (sel_max) begin
+      reg_rdata[15:0] = max_cycles;
     end else if (sel_pass) begin
       reg_rdata[$bits(pass_entry_t)-1:0] = pass_table[pass_index];
       reg_error = req_write & pass_refused;
@@ -287,6 +302,30 @@ module nse_reg_bank
         overrun <= {7'd0, overrun_event};
       end else if (overrun_event & (overrun != 8'hFF)) begin
         overrun <= overrun + 8'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Step timing
+  // ---------------------------------------------------------------------------
+
+  assign run_start = reg_commit & sel_control & req_wdata[0] & ~run;
+
+  // A completing step wins over a clear of the largest step time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_cycles <= '0;
+      max_cycles  <= '0;
+    end else begin
+      if (step_done) begin
+        last_cycles <= step_cycles;
+      end
+
+      if (step_done & ((step_cycles > max_cycles) | run_start | (reg_commit & sel_max))) begin
+        max_cycles <= step_cycles;
+      end else if (run_start | (reg_commit & sel_max)) begin
+        max_cycles <= '0;
       end
     end
   end
