@@ -55,3 +55,9 @@ output_ns = [0.0, 3.2]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
+
+# Test-mode reset bypass
+[[coverage.exclude]]
+module = "nse_reset_sync"
+text   = ["test_mode ?"]
+reason = "the bench runs in functional mode with test_mode low; the bypass is exercised by the scan shift simulation of the netlists"

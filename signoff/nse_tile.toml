@@ -46,3 +46,16 @@ driver    = "sg13g2_buf_4"
 load_ff   = 10
 input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]
+
+# Kit memories of the top, which the bench simulates around the tile
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Test-mode reset bypass
+[[coverage.exclude]]
+module = "nse_reset_sync"
+text   = ["test_mode ?"]
+reason = "the bench runs in functional mode with test_mode low; the bypass is exercised by the scan shift simulation of the netlists"
