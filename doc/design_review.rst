@@ -5,7 +5,7 @@ LISBON-NSE design review
 1. Findings
 ===========
 
-The plan was reviewed twice. The first review (R1 to R16) worked concrete cases through the plan against the requirements: ordinary operation, limits, errors and mode changes, and the budgets. The second review (S1 to S6) worked cases through the fixed plan. Every finding comes with the case that fails, and each fix is now part of the LISBON-NSE specification. A finding is serious when its case gives wrong results, loses data or hangs the block, and minor otherwise. The findings are listed below, with the testbench run or flow run that covers each. Runs marked planned do not exist yet.
+The plan was reviewed twice. The first review (R1 to R16) worked concrete cases through the plan against the requirements: ordinary operation, limits, errors and mode changes, and the budgets. The second review (S1 to S6) worked cases through the fixed plan. Every finding comes with the case that fails, and each fix is now part of the LISBON-NSE specification. A finding is serious when its case gives wrong results, loses data or hangs the block, and minor otherwise. The findings are listed below, with the testbench run or flow run that covers each.
 
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | ID  | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                 |
@@ -35,7 +35,7 @@ The plan was reviewed twice. The first review (R1 to R16) worked concrete cases 
 |     | exchange waves.                              |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | R5  | In shift mode the reset retiming flops are   | Serious  | A ``test_mode`` multiplexer after the last   | scan shift simulation      |
-|     | scan flops, so a 0 shifted through the last  |          | flop of every reset tree selects the reset   | (planned)                  |
+|     | scan flops, so a 0 shifted through the last  |          | flop of every reset tree selects the reset   |                            |
 |     | one resets tile k and chains 2k and 2k + 1   |          | pin.                                         |                            |
 |     | unload zeros.                                |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
@@ -50,8 +50,8 @@ The plan was reviewed twice. The first review (R1 to R16) worked concrete cases 
 |     | full pass overwrote undrained results.       |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | R8  | With a 15% stall budget at the tile pin, a   | Serious  | ``stall`` and ``rd_sel`` take 30% in, and    | flat timing of the stall   |
-|     | site copy 0.7 ns late and 0.43 ns of         |          | each site flop is clocked from the branch    | path (planned), tile       |
-|     | clock-to-Q put the stall at the pin at 1.15  |          | that feeds its tile.                         | placement timing (planned) |
+|     | site copy 0.7 ns late and 0.43 ns of         |          | each site flop is clocked from the branch    | path, tile placement       |
+|     | clock-to-Q put the stall at the pin at 1.15  |          | that feeds its tile.                         | timing                     |
 |     | ns against 1.07 ns.                          |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | R9  | After a single pass of 48 columns the I4     | Serious  | Valid, first and last flops load on every    | one_column                 |
@@ -66,7 +66,7 @@ The plan was reviewed twice. The first review (R1 to R16) worked concrete cases 
 |     | depending on the pass order.                 |          | refused with ``pslverr``.                    |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | R12 | "Inputs registered at the pins" also took in | Minor    | The registered tile inputs are named         | tile placement timing      |
-|     | ``rst_n``, ``scan_en``, ``test_mode`` and    |          | (``op_*`` and ``coef_data``).                | (planned)                  |
+|     | ``rst_n``, ``scan_en``, ``test_mode`` and    |          | (``op_*`` and ``coef_data``).                |                            |
 |     | ``scan_in``.                                 |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | R13 | A source FIFO write side inside a stalled    | Minor    | The FIFO write side, ``src_ready``, the tick | stalls                     |
@@ -74,18 +74,18 @@ The plan was reviewed twice. The first review (R1 to R16) worked concrete cases 
 |     | stall.                                       |          | stalled group.                               |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | R14 | One broadcast stage at the channel midpoint  | Minor    | Each stage sits where its two hops are       | top placement timing       |
-|     | made the longer hop at least 1,343 um        |          | equal, about 960 um at most.                 | (planned), flat timing of  |
-|     | against 1,100 um.                            |          |                                              | the broadcast paths        |
-|     |                                              |          |                                              | (planned), floorplan check |
-|     |                                              |          |                                              | (planned)                  |
+|     | made the longer hop at least 1,343 um        |          | equal, about 960 um at most.                 | flat timing of the         |
+|     | against 1,100 um.                            |          |                                              | broadcast paths, floorplan |
+|     |                                              |          |                                              | check                      |
+|     |                                              |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
-| R15 | A 590 x 585 um tile is 58.7% full with no    | Minor    | The core is sized for 58% and the margin     | floorplan check (planned)  |
-|     | core margin and 66% with the stock margin.   |          | added, giving a tile of about 600 x 598 um   |                            |
-|     |                                              |          | and an outline of about 3,980 x 995 um.      |                            |
+| R15 | A 590 x 585 um tile is 58.7% full with no    | Minor    | The core is sized for 58% and the margin     | floorplan check            |
+|     | core margin and 66% with the stock margin.   |          | added. The first synthesis gave              |                            |
+|     |                                              |          | 600 x 434.7 um and 3,981 x 994 um.           |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | R16 | ``rd_sel`` at 30% in could not be driven     | Minor    | ``rd_sel`` is registered at each site.       | flat timing of the tile    |
-|     | from the hub to the farthest tile, about     |          |                                              | ports (planned), tile      |
-|     | 1,933 um away.                               |          |                                              | placement timing (planned) |
+|     | from the hub to the farthest tile, about     |          |                                              | ports, tile placement      |
+|     | 1,933 um away.                               |          |                                              | timing                     |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | S1  | A coefficient access waits for a bubble.     | Serious  | An access that has waited 256 stalled cycles | apb_stall                  |
 |     | During a stall that does not end, such as a  |          | is cancelled with ``pslverr`` and no effect. |                            |

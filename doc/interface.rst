@@ -48,7 +48,7 @@ The source port band lies on the north edge at x = 1,860 to 2,120 um, and the re
 3.1 Source stream
 -----------------
 
-A source word is taken at a ``clk`` edge where ``src_valid`` and ``src_ready`` are both high. ``src_ready`` is a flop. It is high only while STATUS.RUNNING is set and the source FIFO of 16 words has room. It is therefore low during the ring clear and from ``rst_n`` until the run bit is set and the clear has ended. The words are used in arrival order. The format of a source word is given below.
+A source word is taken at a ``clk`` edge where ``src_valid`` and ``src_ready`` are both high. ``src_ready`` is a flop. It is high only while STATUS.RUNNING is set and the source FIFO of 16 words has room. It is therefore low during the ring clear and from ``rst_n`` until the run bit is set and the clear has ended. When the run bit has been cleared, ``src_ready`` falls at the second edge after the completion edge of the last step, because RUNNING is itself a flop. Words taken in that window stay in the FIFO, and the framing check of the next run discards them unless they begin a frame. The words are used in arrival order. The format of a source word is given below.
 
 =======  =========  ===============================================================
 Bits     Field      Meaning
@@ -90,7 +90,7 @@ Lane  Nodes in output order
 
 ``step_tick`` is registered at its pin. A tick is a rising edge of the registered signal, so the tick must be low for at least one ``clk`` edge and high for at least the next one. Ticks are counted only while the run bit is set and the ring clear has ended. The counting, the pending limit of 7 and the overrun count are those of the LISBON-NSE specification, section 6.
 
-If edge E is the first ``clk`` edge that samples ``step_tick`` high, and the solver is idle with no tick pending, the step starts at edge E + TICK_TO_START, with TICK_TO_START = 3. A step completes at the later of the edge that delivers its last result word and the edge that makes its last history write. STEP_CYCLES gives the number of cycles from the start edge to the completion edge of the last completed step, and MAX_STEP_CYCLES the largest such number since the run bit was set. The testbench's ``step_cycles`` figure is the larger of its own count, from edge E to the edge that delivers the step's last result word, and TICK_TO_START + MAX_STEP_CYCLES.
+If edge E is the first ``clk`` edge that samples ``step_tick`` high, and the solver is idle with no tick pending, the step starts at edge E + TICK_TO_START, with TICK_TO_START = 2. A step completes at the later of the edge that delivers its last result word and the edge that makes its last history write. STEP_CYCLES gives the number of cycles from the start edge to the completion edge of the last completed step, and MAX_STEP_CYCLES the largest such number since the run bit was set. The testbench's ``step_cycles`` figure is the larger of its own count, from edge E to the edge that delivers the step's last result word, and TICK_TO_START + MAX_STEP_CYCLES.
 
 A tick, a step start, a step completion and a change of the run state are each decided in one cycle. For a tick sampled within 3 cycles of one of the other events, which of the two comes first is free. Every other tick is counted, added to the overrun count or ignored exactly as section 6 of the LISBON-NSE specification gives.
 
