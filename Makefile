@@ -56,13 +56,19 @@ KIT_LEFS  := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
+# Layout picture of a later stage: LEVEL, LEFs, database, picture name, width
+define stage_image
+	@mkdir -p $(BUILD)/$(1)/images $(BUILD)/$(1)/logs
+	IMAGE_DB=$(3) IMAGE_DEF=$(BUILD)/$(1)/images/$(4).def \
+	  $(OPENROAD) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/logs/image_$(4).log 2>&1
+	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/$(1)/images/$(4).def \
+	  -rd png=$(BUILD)/$(1)/images/$(4).png -rd "lefs=$(2)" -rd width=$(5) \
+	  -rd map_file=$(KIT)/sg13g2.map -rd lyp=$(KIT)/sg13g2.lyp >> $(BUILD)/$(1)/logs/image_$(4).log 2>&1
+	rm -f $(BUILD)/$(1)/images/$(4).def
+endef
+
 define image
-	@mkdir -p $(BUILD)/$(1)/images
-	IMAGE_DB=$(BUILD)/$(1)/place.odb IMAGE_DEF=$(BUILD)/$(1)/images/place.def \
-	  $(OPENROAD) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/logs/image.log 2>&1
-	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/$(1)/images/place.def \
-	  -rd png=$(BUILD)/$(1)/images/place.png -rd "lefs=$(2)" \
-	  -rd map_file=$(KIT)/sg13g2.map -rd lyp=$(KIT)/sg13g2.lyp >> $(BUILD)/$(1)/logs/image.log 2>&1
+$(call stage_image,$(1),$(2),$(BUILD)/$(1)/place.odb,place,2000)
 endef
 
 COMMON_TCL := flow/setup.tcl flow/tracks.tcl
@@ -105,6 +111,59 @@ $(TILE_VIEWS) &: $(TILE)/place.odb $(call hashes,flow/nse_tile/abstract.tcl cons
 	done
 	@for view in $(TILE_VIEWS); do test -f $$view || exit 1; done
 
+# Clock tree, routing and the final layout
+CLOSE_TCL := flow/corners.tcl $(TILE_SET)
+
+$(TILE)/cts.odb: $(TILE)/place.odb $(call hashes,flow/nse_tile/cts.tcl $(CLOSE_TCL))
+	$(call openroad_stage,nse_tile,cts)
+
+$(TILE)/groute.odb: $(TILE)/cts.odb $(call hashes,flow/nse_tile/groute.tcl $(CLOSE_TCL))
+	$(call openroad_stage,nse_tile,groute)
+
+$(TILE)/route.odb: $(TILE)/groute.odb $(call hashes,flow/nse_tile/route.tcl $(CLOSE_TCL))
+	$(call openroad_stage,nse_tile,route)
+
+$(TILE)/final/final.odb: $(TILE)/route.odb $(call hashes,flow/nse_tile/final.tcl $(CLOSE_TCL))
+	@mkdir -p $(TILE)/final $(TILE)/logs
+	rm -f $@
+	$(OPENROAD) -exit -no_init flow/nse_tile/final.tcl > $(TILE)/logs/final.log 2>&1
+	@test -f $@
+
+$(TILE)/final/final.gds: $(TILE)/final/final.odb $(call hashes,flow/stream.py)
+	rm -f $@
+	klayout -zz -r flow/stream.py -rd def_file=$(TILE)/final/final.def -rd top=nse_tile \
+	  -rd "lefs=$(KIT_LEFS)" -rd gds_files=$(KIT)/gds/sg13g2_stdcell.gds \
+	  -rd lyt=$(KIT)/sg13g2.lyt -rd map_file=$(KIT)/sg13g2.map -rd out=$@ \
+	  > $(TILE)/logs/stream.log 2>&1
+	@test -f $@
+
+# Hand-off views of the routed tile, each corner in its own session
+TILE_ROUTED_VIEWS := $(TILE)/views/nse_tile.lef \
+                     $(foreach corner,slow typ fast,$(TILE)/views/nse_tile_$(corner).lib)
+
+$(TILE_ROUTED_VIEWS) &: $(TILE)/final/final.odb $(call hashes,flow/nse_tile/views.tcl $(TILE_SET))
+	@mkdir -p $(TILE)/views $(TILE)/logs
+	rm -f $(TILE_ROUTED_VIEWS)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init flow/nse_tile/views.tcl \
+	    > $(TILE)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	@for view in $(TILE_ROUTED_VIEWS); do test -f $$view || exit 1; done
+
+$(TILE)/images/final.png: $(TILE)/final/final.odb
+	$(call stage_image,nse_tile,$(KIT_LEFS),$(TILE)/final/final.odb,final,900)
+
+.PHONY: tile-cts tile-groute tile-route tile-final tile-views tile-final-image tile-signoff
+tile-cts:         $(TILE)/cts.odb
+tile-groute:      $(TILE)/groute.odb
+tile-route:       $(TILE)/route.odb
+tile-final:       $(TILE)/final/final.odb $(TILE)/final/final.gds
+tile-views:       $(TILE_ROUTED_VIEWS)
+tile-final-image: $(TILE)/images/final.png
+
+tile-signoff: tile-final
+	$(SIGNOFF) run signoff/nse_tile.toml --out $(BUILD)/signoff_tile -j $(FLOW_THREADS)
+
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-abstract tile-early tile-check tile-image
 tile-synth:     $(TILE)/synth/1_synth.v
 tile-floorplan: $(TILE)/floorplan.odb
@@ -145,6 +204,52 @@ $(TOP)/pdn.odb: $(TOP)/scan.odb $(call hashes,flow/lisbon_nse/pdn.tcl) $(TOP_SET
 $(TOP)/place.odb: $(TOP)/pdn.odb $(call hashes,flow/lisbon_nse/place.tcl $(SCAN_TCL)) $(TOP_SET)
 	$(call openroad_stage,lisbon_nse,place)
 
+# Clock tree, routing and the final layout
+TOP_CLOSE := $(call hashes,flow/corners.tcl flow/lisbon_nse/clock.tcl) $(TOP_SET)
+
+$(TOP)/cts.odb: $(TOP)/place.odb $(call hashes,flow/lisbon_nse/cts.tcl) $(TOP_CLOSE)
+	$(call openroad_stage,lisbon_nse,cts)
+
+$(TOP)/groute.odb: $(TOP)/cts.odb $(call hashes,flow/lisbon_nse/groute.tcl) $(TOP_CLOSE)
+	$(call openroad_stage,lisbon_nse,groute)
+
+$(TOP)/route.odb: $(TOP)/groute.odb $(call hashes,flow/lisbon_nse/route.tcl) $(TOP_CLOSE)
+	$(call openroad_stage,lisbon_nse,route)
+
+$(TOP)/final/final.odb: $(TOP)/route.odb $(call hashes,flow/lisbon_nse/final.tcl) $(TOP_CLOSE)
+	@mkdir -p $(TOP)/final $(TOP)/logs
+	rm -f $@
+	$(OPENROAD) -exit -no_init flow/lisbon_nse/final.tcl > $(TOP)/logs/final.log 2>&1
+	@test -f $@
+
+# The tile's own GDS is merged where it exists, else the tile stays a black
+# box in the stream.
+SRAM_GDS := $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+TOP_LEFS := $(KIT_LEFS) $(SRAM_LEFS) $(abspath $(TILE)/abstract/nse_tile.lef)
+
+$(TOP)/final/final.gds: $(TOP)/final/final.odb $(call hashes,flow/lisbon_nse/stream.py) $(wildcard $(TILE)/final/final.gds)
+	rm -f $@
+	klayout -zz -r flow/lisbon_nse/stream.py -rd def_file=$(TOP)/final/final.def -rd top=lisbon_nse \
+	  -rd "lefs=$(TOP_LEFS)" -rd "gds_files=$(KIT)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" \
+	  -rd block_gds=$(TILE)/final/final.gds -rd black_boxes=nse_tile \
+	  -rd lyt=$(KIT)/sg13g2.lyt -rd map_file=$(KIT)/sg13g2.map -rd out=$@ \
+	  > $(TOP)/logs/stream.log 2>&1
+	@test -f $@
+
+$(TOP)/images/final.png: $(TOP)/final/final.odb
+	$(call stage_image,lisbon_nse,$(TOP_LEFS),$(TOP)/final/final.odb,final,2000)
+
+.PHONY: top-cts top-groute top-route top-final top-final-image top-signoff
+top-cts:         $(TOP)/cts.odb
+top-groute:      $(TOP)/groute.odb
+top-route:       $(TOP)/route.odb
+top-final:       $(TOP)/final/final.odb $(TOP)/final/final.gds
+top-final-image: $(TOP)/images/final.png
+
+top-signoff: top-final
+	$(SIGNOFF) run signoff/lisbon_nse.toml --out $(BUILD)/signoff_top -j $(FLOW_THREADS)
+
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-early top-check top-image
 top-synth:     $(TOP)/synth/1_synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -166,3 +271,18 @@ top-image: $(TOP)/place.odb
 # -----------------------------------------------------------------------------
 .PHONY: ci-flow
 ci-flow: tile-place tile-check tile-early top-early
+
+# Every landing check, as .ci/run calls it
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Reference model and bench cases
+# -----------------------------------------------------------------------------
+.PHONY: model model-test
+model:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py

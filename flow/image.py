@@ -4,7 +4,8 @@
 # -----------------------------------------------------------------------------
 import pya
 
-# Inputs from -rd: def_file, png, lefs (space separated), map_file, lyp
+# Inputs from -rd: def_file, png, lefs (space separated), map_file, lyp,
+# and optionally width in pixels
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.map_file = map_file
@@ -42,7 +43,7 @@ for name, colour in (("OUTLINE", 0x2060c0), ("PLACEMENT_BLK", 0xd04040)):
     view.insert_layer(view.end_layers(), props)
 
 box = view.active_cellview().cell.dbbox().enlarged(5.0, 5.0)
-width = 2000
+width = int(globals().get("width", 2000))
 height = max(200, int(width * box.height() / box.width()))
 view.zoom_box(box)
 view.save_image(png, width, height)

@@ -59,3 +59,18 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 module = "nse_reset_sync"
 text   = ["test_mode ?"]
 reason = "the bench runs in functional mode with test_mode low; the bypass is exercised by the scan shift simulation of the netlists"
+
+# Scan chains, stitched by the flow after global placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow replaces every flop by its scan twin and stitches two chains after global placement, so the RTL ties the scan outputs low"
+
+# Tile reset, released through one retiming flop
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage_q"]
+modes  = ["func"]
+reason = "the top drives rst_n from a retiming flop on clk at the tile's site, behind the hub's two-stage synchronizer, so its release is already synchronous and the tile retimes it once more"

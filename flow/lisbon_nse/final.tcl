@@ -1,0 +1,58 @@
+# -----------------------------------------------------------------------------
+# final.tcl
+# Top level final database, netlist, parasitics and reports
+# -----------------------------------------------------------------------------
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/lisbon_nse/settings.tcl
+source flow/lisbon_nse/clock.tcl
+
+read_views [concat [sram_lefs] [list $tile_dir/nse_tile.lef]]
+read_corners {slow fast} 1
+foreach corner {slow fast} {
+  read_liberty -corner $corner $tile_dir/nse_tile_$corner.lib
+}
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+
+# -----------------------------------------------------------------------------
+# Database, DEF and netlist
+# -----------------------------------------------------------------------------
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_db  $final_dir/final.odb
+write_def $final_dir/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
+  $final_dir/final.v
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $final_dir/lisbon_nse_nominal.spef
+foreach corner {slow typ fast} {
+  write_corner_spef $final_dir/lisbon_nse_nominal.spef $corner $final_dir/lisbon_nse_$corner.spef
+}
+file delete $final_dir/lisbon_nse_nominal.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $final_dir/lisbon_nse_$corner.spef
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+report_stage $report_dir 8_final
+report_register_arrivals $report_dir/8_clock.rpt
+report_clock_balance $report_dir/8_clock_balance.rpt {slow fast}
+foreach corner {slow fast} {
+  foreach {side name} {max setup min hold} {
+    utl::redirectFileBegin $report_dir/8_${corner}_$name.rpt
+    puts "corner $corner, $name"
+    report_checks -scenes $corner -path_delay $side -group_path_count 1 \
+      -path_group clk -fields {slew cap fanout} -format full_clock_expanded
+    report_checks -scenes $corner -path_delay $side -group_path_count 5 -format end
+    utl::redirectFileEnd
+  }
+}

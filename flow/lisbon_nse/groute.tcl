@@ -1,0 +1,150 @@
+# -----------------------------------------------------------------------------
+# groute.tcl
+# Top level antenna diodes, global routing and repair
+# -----------------------------------------------------------------------------
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/lisbon_nse/settings.tcl
+
+read_views [concat [sram_lefs] [list $tile_dir/nse_tile.lef]]
+read_corners {slow fast} 1
+foreach corner {slow fast} {
+  read_liberty -corner $corner $tile_dir/nse_tile_$corner.lib
+}
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+unset_case_analysis [get_ports scan_en]
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# -----------------------------------------------------------------------------
+# Diodes at the tiles
+# -----------------------------------------------------------------------------
+# The tile's abstract carries no antenna figures, so the router sees neither
+# the gates behind the tile's inputs nor the metal behind its outputs. Every
+# tile input gets a diode beside its pin, and every gate that a tile output
+# drives gets one beside it.
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  set name [format "tile_diode_%d" $::diodes]
+  set inst [odb::dbInst_create $::block $::diode $name]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      $iterm connect $net
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr ::diodes
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        if {[[[$load getInst] getMaster] isBlock]} continue
+        add_diode $net {*}[[$load getInst] getLocation]
+      }
+    }
+  }
+}
+utl::info FLW 70 "$diodes diodes added at the tiles"
+global_connect
+detailed_placement
+check_legal
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# The tree's trunks carry double-spacing rules, and where they cross the
+# channels between the tiles the router gives them up one net per round of
+# 100 congestion iterations (GRT-0273). They route at the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 72 "non-default rule removed from $ndr_nets clock nets"
+
+# Every net between the north and south channels of a wing crosses the tile
+# row in the 35 um gaps between the tiles' obstructions, so upright tracks
+# there are scarce. Metal2 keeps less back for pin access than a flat block
+# would need, and the upper layers give up little.
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
+
+file mkdir $report_dir
+proc route_summary {log path} {
+  set summary [open $path w]
+  if {[regexp {Final congestion report:.*?\nTotal[^\n]*\n} $log table]} {
+    puts $summary $table
+  }
+  close $summary
+}
+
+utl::teeStringBegin
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_1_congestion.rpt -verbose
+route_summary [utl::teeStringEnd] $report_dir/6_1_groute_summary.rpt
+
+estimate_parasitics -global_routing
+report_stage $report_dir 6_1_groute
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+# The jumpers and diodes load long nets, so antennas are repaired ahead of
+# timing, and the repair below sees their wires.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+global_connect
+estimate_parasitics -global_routing
+
+# -----------------------------------------------------------------------------
+# Repair on routed wires
+# -----------------------------------------------------------------------------
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.08 -repair_tns 100
+remove_rebuffer_chains
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_3_congestion.rpt
+estimate_parasitics -global_routing
+report_stage $report_dir 6_2_groute_repair
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+check_antennas -report_file $report_dir/6_3_antennas.rpt
+check_legal
+check_macros
+check_supplies
+check_grid $supply_nets
+check_constraints
+estimate_parasitics -global_routing
+report_stage $report_dir 6_3_groute_final
+
+# Functional mode, as sign-off times it
+set_case_analysis 0 [get_ports scan_en]
+report_stage $report_dir 6_4_groute_func
+
+write_db $build_dir/groute.odb
