@@ -1,0 +1,16 @@
+name,figure,value
+nse_tile,bench_macs_per_cycle,24
+nse_tile,bench_step_cycles,119
+nse_tile,cell_area_um2,164269
+nse_tile,core_area_um2,254415
+nse_tile,die_area_um2,263088
+nse_tile,excepted_endpoints,32
+nse_tile,exceptions,8
+nse_tile,hold_slack_ns,0.074078
+nse_tile,max_delays_ns,23.57
+nse_tile,period_ns,7.14
+nse_tile,power_mw,1.1467
+nse_tile,setup_slack_ns,0.012848
+nse_tile,synth_cells,11438
+nse_tile,timed_endpoints,3521
+nse_tile,wire_length_um,408762
