@@ -161,8 +161,9 @@ tile-final:       $(TILE)/final/final.odb $(TILE)/final/final.gds
 tile-views:       $(TILE_ROUTED_VIEWS)
 tile-final-image: $(TILE)/images/final.png
 
+# The top's check 'levels' reads the tile's run from its default folder.
 tile-signoff: tile-final
-	$(SIGNOFF) run signoff/nse_tile.toml --out $(BUILD)/signoff_tile -j $(FLOW_THREADS)
+	$(SIGNOFF) run signoff/nse_tile.toml -j $(FLOW_THREADS)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-abstract tile-early tile-check tile-image
 tile-synth:     $(TILE)/synth/1_synth.v
@@ -204,8 +205,10 @@ $(TOP)/pdn.odb: $(TOP)/scan.odb $(call hashes,flow/lisbon_nse/pdn.tcl) $(TOP_SET
 $(TOP)/place.odb: $(TOP)/pdn.odb $(call hashes,flow/lisbon_nse/place.tcl $(SCAN_TCL)) $(TOP_SET)
 	$(call openroad_stage,lisbon_nse,place)
 
-# Clock tree, routing and the final layout
-TOP_CLOSE := $(call hashes,flow/corners.tcl flow/lisbon_nse/clock.tcl) $(TOP_SET)
+# Clock tree, routing and the final layout, on the routed tile's views. The
+# clock tree stage takes the tile master from them in place of the abstract
+# that the floorplan read.
+TOP_CLOSE := $(call hashes,flow/corners.tcl flow/lisbon_nse/clock.tcl) $(TOP_SET) $(TILE_ROUTED_VIEWS)
 
 $(TOP)/cts.odb: $(TOP)/place.odb $(call hashes,flow/lisbon_nse/cts.tcl) $(TOP_CLOSE)
 	$(call openroad_stage,lisbon_nse,cts)
@@ -226,7 +229,7 @@ $(TOP)/final/final.odb: $(TOP)/route.odb $(call hashes,flow/lisbon_nse/final.tcl
 # box in the stream.
 SRAM_GDS := $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
-TOP_LEFS := $(KIT_LEFS) $(SRAM_LEFS) $(abspath $(TILE)/abstract/nse_tile.lef)
+TOP_LEFS := $(KIT_LEFS) $(SRAM_LEFS) $(abspath $(TILE)/views/nse_tile.lef)
 
 $(TOP)/final/final.gds: $(TOP)/final/final.odb $(call hashes,flow/lisbon_nse/stream.py) $(wildcard $(TILE)/final/final.gds)
 	rm -f $@
@@ -247,8 +250,8 @@ top-route:       $(TOP)/route.odb
 top-final:       $(TOP)/final/final.odb $(TOP)/final/final.gds
 top-final-image: $(TOP)/images/final.png
 
-top-signoff: top-final
-	$(SIGNOFF) run signoff/lisbon_nse.toml --out $(BUILD)/signoff_top -j $(FLOW_THREADS)
+top-signoff: top-final tile-signoff
+	$(SIGNOFF) run signoff/lisbon_nse.toml -j $(FLOW_THREADS)
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-early top-check top-image
 top-synth:     $(TOP)/synth/1_synth.v

@@ -31,17 +31,17 @@ step() {
 step model python3 model/test_model.py
 
 # Function at both levels
-step tile_function signoff run signoff/nse_tile.toml --only lock,design,bench,mutants --out build/ci/signoff_tile
-step top_function  signoff run signoff/lisbon_nse.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+step tile_function signoff run signoff/nse_tile.toml --only lock,design,bench,mutants --out build/ci/signoff_tile -j 4
+step top_function  signoff run signoff/lisbon_nse.toml --only lock,design,bench,mutants --out build/ci/signoff_top -j 4
 
 # Tile flow through placement
 step tile_place make tile-place
-step tile_early  signoff run signoff/nse_tile.toml --early build/nse_tile/place.odb --out build/ci/early_tile
+step tile_early  signoff run signoff/nse_tile.toml --early build/nse_tile/place.odb --out build/ci/early_tile -j 4
 step tile_check  make tile-check
 
 # Top synthesis and floorplan
 step top_synth     make top-synth
-step top_early     signoff run signoff/lisbon_nse.toml --early build/lisbon_nse/synth/1_synth.v --out build/ci/early_top
+step top_early     signoff run signoff/lisbon_nse.toml --early build/lisbon_nse/synth/1_synth.v --out build/ci/early_top -j 4
 step top_floorplan make top-floorplan
 
 echo "${passed} passed, ${failed} failed"
