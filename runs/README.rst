@@ -2,7 +2,7 @@
 LISBON-NSE run table
 ====================
 
-Every flow run that decided something is listed below, with the stage it reached and its figures at that stage. Slack is at the slow corner (1.08 V, 125 C) with 5% derates, 0.21 ns setup uncertainty and ideal clocks, because no run has a clock tree yet. Hold is not reported before the clock tree. Overflow is that of global routing where the run reached it. DRC counts come from detailed routing, which no run has reached. The records explain each run.
+Every flow run that decided something is listed below, with the stage it reached and its figures at that stage. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.21 ns setup uncertainty, with ideal clocks before the clock tree and propagated clocks after it. Hold is at the fast corner (1.32 V, -40 C) and is reported only after the clock tree. Overflow is that of global routing, and the DRC count is the router's markers plus the kit's KLayout deck, where the run reached them. Figures of a sign-off run are the sign-off command's own. The records explain each run.
 
 =====  ==========  ==============  =========  =========  ======  ========  =====  ===========  =================================
 Run    Level       Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    Area (um2)   Record
@@ -12,6 +12,7 @@ Run    Level       Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC  
 3      lisbon_nse  placement       -0.013     -0.04      n/a     n/a       n/a    2,694,384    run03_top_placement.rst
 4      nse_tile    placement       +0.020     0.00       n/a     n/a       n/a    153,859      run02_tile_placement.rst
 5      lisbon_nse  placement       +0.020     0.00       n/a     n/a       n/a    2,716,218    run03_top_placement.rst
+6      nse_tile    sign-off        +0.013     0.00       +0.074  0         0      164,269      run06_tile_signoff.rst
 =====  ==========  ==============  =========  =========  ======  ========  =====  ===========  =================================
 
 Area is the cell area of the tile, and at the top the cell and macro area over the core, as the placer reports it.
