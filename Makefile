@@ -289,3 +289,26 @@ model:
 
 model-test:
 	$(PYTHON) model/test_model.py
+
+# -----------------------------------------------------------------------------
+# Sign-off of every level, then the project's own checks
+# -----------------------------------------------------------------------------
+SIGNED_TILE := $(BUILD)/signoff/nse_tile
+SIGNED_TOP  := $(BUILD)/signoff/lisbon_nse
+
+.PHONY: signoff own-checks
+signoff: tile-signoff top-signoff
+	$(MAKE) --no-print-directory own-checks
+
+# Flat timing reads the netlists and parasitics that the sign-off runs extracted.
+own-checks:
+	$(PYTHON) scripts/xcheck/run_xcheck.py
+	$(PYTHON) scripts/gated_share.py $(TILE)/final/final.odb
+	$(PYTHON) scripts/scan_shift/run_scan_shift.py nse_tile
+	$(PYTHON) scripts/scan_shift/run_scan_shift.py lisbon_nse
+	CHECK_LEVEL=nse_tile $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	CHECK_LEVEL=lisbon_nse $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	FLAT_TOP=$(SIGNED_TOP)/layout/final.v FLAT_TILE=$(SIGNED_TILE)/layout/final.v FLAT_CLOCK_TREE=1 \
+	  FLAT_TOP_SPEF=$(SIGNED_TOP)/parasitics/CORNER.spef FLAT_TILE_SPEF=$(SIGNED_TILE)/parasitics/CORNER.spef \
+	  sta -exit scripts/flat_timing.tcl
+	$(PYTHON) scripts/ir_sum.py $(SIGNED_TILE)/report.json $(SIGNED_TOP)/report.json

@@ -1,0 +1,69 @@
+# LISBON-NSE
+
+LISBON-NSE is the network solver of a real-time grid simulator, hardened on IHP SG13G2 at 140 MHz. Once per 1 us step it computes the node voltages of up to four subsystems as the product of each subsystem's precomputed inverse matrix and an injection vector of source injections and line waves, and it forms the outgoing line waves (b = 2v - a) into a history memory. Six identical solver tiles (`nse_tile`) of four MAC lanes each give 24 multiply-accumulates per cycle. The top (`lisbon_nse`) holds the tiles, six coefficient SRAMs, two history SRAMs, the step sequencer, the injection assembler, the wave crossbar, the result collector and an APB register block on its own clock.
+
+![Placed top level](doc/images/lisbon_nse_place.png)
+
+The picture shows the placed top of run 5: the tile row in the middle, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3.
+
+## Status
+
+The design is not signed off.
+
+The solver tile `nse_tile` is signed off: `signoff run signoff/nse_tile.toml` gave `SIGNOFF PASS nse_tile: 28 passed` (run 6, commit 7e616d5). The top `lisbon_nse` is placed and meets its targets at placement (run 5), and its clock tree and routing are in progress: see `runs/README.rst` for the stage it reached. The top has no sign-off run yet, so the block as a whole is not signed off.
+
+Closed: specification and interface (`doc/`), reference model and bench cases, every RTL unit at full size (`LANES` = 4), the self-checking testbench of twelve runs (all pass at both levels, with coverage and mutant bars met), constraints of both modes at both levels, the tile from synthesis to GDS and its views, and the top through placement. Open: the top's clock tree, routing, GDS and sign-off, the surviving mutants listed under Verification below, and the hand-off views of the top.
+
+## Targets and results
+
+The table below holds each target of the hand-off sheet against the measured result. Figures come from the run named in the last column; run records are in `runs/`.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.013 ns routed; top +0.02 ns placed | sign-off of run 6; run 5 |
+| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.074 ns in both modes | sign-off of run 6 |
+| `pclk` | 20 ns, asynchronous | met at top placement | run 5 |
+| Scan shift | 25 MHz | tile met in mode `shift` | sign-off of run 6 |
+| Setup and hold uncertainty | 0.21 ns, 0.05 ns | in every SDC, held by the check `sdc` | sign-off of run 6 |
+| Skew within `clk`, across the hierarchy | 0.7 ns | 0.692 ns after the top's clock tree (flat, slow corner); tile alone 0.230 ns | top clock-tree stage; run 6 |
+| Port budgets | as locked | tile met; top met at placement | sign-off of run 6; early runs |
+| Outline | 4:1 | 3,981 x 994 um (4.004:1) | run 5 |
+| Tile utilization at start | 58% | 57.8% | run 4 |
+| Channels between tiles | at most 25 um | 24.96 um | floorplan check, run 5 |
+| Pin edges | as specified | held by `scripts/check_floorplan.tcl` | run 5 |
+| Routing layers | tile Metal1 to Metal4, top up to Metal5 | tile met | sign-off of run 6 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.063%; top not measured | sign-off of run 6 |
+| Tile flops behind clock gates | at least 85% | 99.9% (851 of 852) | `scripts/gated_share.py`, run 6 |
+| `FIGURE step_cycles` | at most 140 | 119 | bench, workload run |
+| `FIGURE macs_per_cycle` | at least 24 | 24 | bench, workload run |
+| Cells | tile 15,000, top 14,000 of its own (ceiling twice) | tile 11,438 synthesized (10,680 logic); top 13,411 logic | run 6; run 5 |
+
+The figures of the tile are from commit 7e616d5. Figures marked placed were taken with ideal clocks.
+
+## Building
+
+The tools that the project needs are on the machine: OpenROAD-flow-scripts (synthesis), OpenROAD, OpenSTA, Yosys with the slang front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the sign-off command `signoff`, which is the project's sign-off. Only `SIGNOFF PASS` is signed off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, the testbench and mutants at both levels, the tile flow through placement, the early sign-off runs and the floorplan check |
+| `make model` | regenerates the bench cases in `tests/cases/` from the reference model |
+| `make tile-place`, `make top-place` | the flow of a level up to placement, stage by stage |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+
+`build/` receives every result. A stage is redone when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact reference model and the case generator |
+| `tests/cases/` | bench cases written by the model |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | synthesis settings and the OpenROAD stages of each level |
+| `scripts/` | the project's own checks and the CI driver |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface, review table and integration notes |
+| `runs/` | the run table and the run records |
