@@ -31,7 +31,7 @@ module lisbon_nse_tb;
 
   // Timing
   localparam logic [31:0] ID_BASE       = 32'h4E53_0000;
-  localparam int          TICK_TO_START = 3;
+  localparam int          TICK_TO_START = 2;
   localparam int          STEP_PERIOD   = 140;
   localparam real         PCLK_PERIOD   = 20.0;
   localparam real         RESET_NS      = 80.0;
@@ -220,6 +220,7 @@ module lisbon_nse_tb;
   int          step_cols      [0:4095];
   int          step_discards  [0:4095];
   int          writer_step    [0:511];
+  logic [31:0] hist_written   [int];
   int          free_word;
 
   function automatic logic [15:0] coef_addr(input int tile, input int word, input int half);
@@ -911,6 +912,7 @@ module lisbon_nse_tb;
   task automatic start_run();
     logic [31:0] status;
     clear_plans();
+    hist_written.delete();
     tick_cyc.delete();
     step_done_cyc.delete();
     write_ok(REG_CONTROL, 32'h1);
@@ -961,12 +963,14 @@ module lisbon_nse_tb;
     bad = 0;
     for (int i = 0; i < 512; i++) begin
       logic [31:0] data;
+      logic [31:0] expected;
+      expected = hist_written.exists(i) ? hist_written[i] : hist_mem[i];
       read_value(hist_addr(i), data);
-      if (data !== hist_mem[i]) begin
+      if (data !== expected) begin
         bad++;
         if (bad <= 8) begin
           fail($sformatf("HIST%0d word %0d (ring %0d slot %0d) reads 0x%08h, expected 0x%08h", i / 256,
-                         i % 256, i / 64, i % 64, data, hist_mem[i]));
+                         i % 256, i / 64, i % 64, data, expected));
         end
       end
     end
@@ -1038,13 +1042,31 @@ module lisbon_nse_tb;
     ticks_before = tick_cyc.size();
     done_before  = step_done_cyc.size();
     read_value(hist_addr(index), data);
-    if (writer == -1 || (writer >= 0 && tick_cyc.size() <= writer)) begin
+    if (hist_written.exists(index)) begin
+      if (data !== hist_written[index]) begin
+        fail($sformatf("HIST word %0d reads 0x%08h, written 0x%08h while running", index, data,
+                       hist_written[index]));
+      end
+    end else if (writer == -1 || (writer >= 0 && tick_cyc.size() <= writer)) begin
       if (data !== 32'h0) begin
         fail($sformatf("HIST word %0d reads 0x%08h before any step wrote it", index, data));
       end
     end else if (writer >= 0 && done_before > writer && data !== hist_mem[index]) begin
       fail($sformatf("HIST word %0d reads 0x%08h after step %0d wrote it, expected 0x%08h", index, data,
                      writer, hist_mem[index]));
+    end
+  endtask
+
+  // A history write while steps run, to a slot that no step of the case reads
+  // or writes, so that it meets crossbar writes on port A without changing results
+  task automatic hist_running_write();
+    int index;
+    index = urange(0, 7) * 64 + urange(n_steps + 2, 63);
+    if (n_steps + 2 <= 63 && writer_step[index] == -1) begin
+      logic [31:0] value;
+      value = rand32();
+      write_ok(hist_addr(index), value);
+      hist_written[index] = value;
     end
   endtask
 
@@ -1649,6 +1671,7 @@ module lisbon_nse_tb;
       read_check(coef_addr(tile, word, word % 2), word % 2 ? coef_img[tile][word][63:32] :
                  coef_img[tile][word][31:0], $sformatf("COEF %0d word %0d while running", tile, word));
       coef_reads++;
+      hist_running_write();
       hist_running_read(urange(0, 511));
       hist_reads++;
       read_value(REG_STATUS, data);
@@ -1748,6 +1771,7 @@ module lisbon_nse_tb;
         word = used_word(tile);
         read_check(coef_addr(tile, word, 1), coef_img[tile][word][63:32],
                    $sformatf("COEF %0d word %0d read during a stall", tile, word));
+        hist_running_write();
         hist_running_read(urange(0, 511));
         stall_reads++;
       end else begin
