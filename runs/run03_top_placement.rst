@@ -16,3 +16,10 @@ Run    WNS (ns)     TNS (ns)    Util. (%)   Area (um2)
 =====  ===========  ==========  ==========  ================
 
 Utilization here counts the macros over the core. The worst path of run 5 is the hub reset's release into the sequencer's table flops (recovery). Hold at the SRAM inputs fails with ideal clocks (down to -0.66 ns at a history macro's data pin) and is left to the repair after the clock tree. Not checked: the shift mode and flat timing across the tiles, which scripts/flat_timing.tcl gives.
+
+Flat timing of run 5 (``scripts/flat_timing.tcl`` on both placed databases, placement parasitics, ideal clocks with the 0.7 ns skew allowance added to the setup uncertainty) reported six findings. The stall fan-out from the hub copy through ``stall_next`` to the copies in the broadcast stages of the east wing and in feeder 1 missed setup by up to 0.266 ns, and the SRAM address pins of macros 1 and 3 missed hold by up to 0.136 ns before any hold repair::
+
+    FAIL stall_next to g_bcast[3].u_bcast copy: setup slack -0.266 ns at g_bcast[3].u_bcast/stall_copy$_DFF_PN0_/D
+    FAIL g_bcast[3] to g_feed[3]: hold slack -0.136 ns at g_coef[3].u_coef/u_macro/A_ADDR[4]
+
+The broadcast hops (I0 to stage at least +3.7 ns, stage to feeder at least +1.5 ns) and the feeder-to-tile paths (at least +4.4 ns) pass with margin. The stall path is the one that the plan names as its risk, and it is judged again with the real clock tree in place of the allowance.
