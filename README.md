@@ -10,7 +10,7 @@ The picture shows the placed top of run 5: the tile row in the middle, the coeff
 
 The design is not signed off.
 
-The solver tile `nse_tile` is signed off: `signoff run signoff/nse_tile.toml` gave `SIGNOFF PASS nse_tile: 28 passed` (run 6, commit 7e616d5). The top `lisbon_nse` is placed and meets its targets at placement (run 5), and its clock tree and routing are in progress: see `runs/README.rst` for the stage it reached. The top has no sign-off run yet, so the block as a whole is not signed off.
+The solver tile `nse_tile` is signed off: `signoff run signoff/nse_tile.toml` gave `SIGNOFF PASS nse_tile: 28 passed` (run 6, repeated on commit 807c0e0 with the finished testbench). The top `lisbon_nse` is placed and meets its targets at placement (run 5), and its clock tree and routing are in progress: see `runs/README.rst` for the stage it reached. The top has no sign-off run yet, so the block as a whole is not signed off.
 
 Closed: specification and interface (`doc/`), reference model and bench cases, every RTL unit at full size (`LANES` = 4), the self-checking testbench of twelve runs (all pass at both levels, with coverage and mutant bars met), constraints of both modes at both levels, the tile from synthesis to GDS and its views, and the top through placement. Open: the top's clock tree, routing, GDS and sign-off, the surviving mutants listed under Verification below, and the hand-off views of the top.
 
@@ -34,11 +34,11 @@ The table below holds each target of the hand-off sheet against the measured res
 | Routing layers | tile Metal1 to Metal4, top up to Metal5 | tile met | sign-off of run 6 |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.063%; top not measured | sign-off of run 6 |
 | Tile flops behind clock gates | at least 85% | 99.9% (851 of 852) | `scripts/gated_share.py`, run 6 |
-| `FIGURE step_cycles` | at most 140 | 119 | bench, workload run |
+| `FIGURE step_cycles` | at most 140 | 118 | bench, workload run |
 | `FIGURE macs_per_cycle` | at least 24 | 24 | bench, workload run |
 | Cells | tile 15,000, top 14,000 of its own (ceiling twice) | tile 11,438 synthesized (10,680 logic); top 13,411 logic | run 6; run 5 |
 
-The figures of the tile are from commit 7e616d5. Figures marked placed were taken with ideal clocks.
+The figures of the tile are from the sign-off run on commit 807c0e0. Figures marked placed were taken with ideal clocks.
 
 ## Building
 
