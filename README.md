@@ -40,6 +40,18 @@ The table below holds each target of the hand-off sheet against the measured res
 
 The figures of the tile are from the sign-off run on commit 807c0e0. Figures marked placed were taken with ideal clocks.
 
+## Verification
+
+The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not from the RTL, and checks every result word and the history contents against the reference model's cases. Its twelve runs pass at both levels, and the tile is tested where it stands in the top. The sign-off command's coverage and mutant bars are met at both levels. The project's own checks are `scripts/xcheck` (four-state Icarus run, no control output unknown after reset), `scripts/scan_shift` (shift through every chain of the netlists), `scripts/gated_share.py`, `scripts/flat_timing.tcl` (stall and broadcast paths across the hierarchy), `scripts/check_floorplan.tcl` and `scripts/ir_sum.py`. Each was seen to fail once on a deliberately broken input.
+
+Weaknesses that are known and not yet answered:
+
+- Mutants that survive without failing the bars: the sticky bit of one lane stuck at 1, the lost resets of the tile's first valid flop and of its reset retiming flop (both flushed while the reset is held with the clock running), `prdata` outside completing cycles (left unspecified), and the deferred crossbar write address against a same-cycle APB write to the same history word (not timeable from the ports).
+- RTL simulation does not model two synchronizers that resolve on different edges, so the cross-reset handshake cases rest on the structure and the crossing check.
+- Flat timing at the top's placement missed the stall fan-out to the east-wing copies by up to 0.266 ns with the 0.7 ns skew allowance; it has to be judged on the routed top.
+- The tile's setup margin after routing is +0.013 ns.
+- The scan shift simulation and the flat timing have run on placed databases only at the top.
+
 ## Building
 
 The tools that the project needs are on the machine: OpenROAD-flow-scripts (synthesis), OpenROAD, OpenSTA, Yosys with the slang front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the sign-off command `signoff`, which is the project's sign-off. Only `SIGNOFF PASS` is signed off.
