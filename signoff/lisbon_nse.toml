@@ -17,11 +17,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Solver tile, hardened on its own; views from its placed database for now
+# Solver tile, hardened on its own, with the views and the sign-off run of
+# its routed layout
 [[macro]]
-name = "nse_tile"
-lef  = "build/nse_tile/abstract/nse_tile.lef"
-lib  = { slow = "build/nse_tile/abstract/nse_tile_slow.lib", typical = "build/nse_tile/abstract/nse_tile_typ.lib", fast = "build/nse_tile/abstract/nse_tile_fast.lib" }
+name   = "nse_tile"
+lef    = "build/nse_tile/views/nse_tile.lef"
+lib    = { slow = "build/nse_tile/views/nse_tile_slow.lib", typical = "build/nse_tile/views/nse_tile_typ.lib", fast = "build/nse_tile/views/nse_tile_fast.lib" }
+gds    = "build/nse_tile/final/final.gds"
+report = "build/signoff_tile/report.json"
 
 # Modes
 [[mode]]

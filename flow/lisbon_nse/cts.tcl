@@ -12,7 +12,19 @@ read_corners {slow fast} 1
 foreach corner {slow fast} {
   read_liberty -corner $corner $tile_dir/nse_tile_$corner.lib
 }
-read_db $build_dir/place.odb
+
+# The placed database still holds the tile's abstract from the floorplan.
+# It passes through a DEF, so that the tile master comes from its routed
+# views, and the supply rules, which a DEF does not carry, are set again.
+set placed [odb::dbDatabase_create]
+odb::read_db $placed $build_dir/place.odb
+odb::write_def [[$placed getChip] getBlock] $build_dir/cts_input.def
+read_def $build_dir/cts_input.def
+add_global_connection -net VDD -pin_pattern {^VDD$}              -power
+add_global_connection -net VDD -pin_pattern {^(VDD!|VDDARRAY!)$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$}              -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}             -ground
+global_connect
 read_constraints $func_sdc
 
 source $platform_dir/setRC.tcl

@@ -106,15 +106,6 @@ estimate_parasitics -global_routing
 report_stage $report_dir 6_1_groute
 
 # -----------------------------------------------------------------------------
-# Antennas
-# -----------------------------------------------------------------------------
-# The jumpers and diodes load long nets, so antennas are repaired ahead of
-# timing, and the repair below sees their wires.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-global_connect
-estimate_parasitics -global_routing
-
-# -----------------------------------------------------------------------------
 # Repair on routed wires
 # -----------------------------------------------------------------------------
 repair_design
@@ -132,9 +123,17 @@ estimate_parasitics -global_routing
 report_stage $report_dir 6_2_groute_repair
 
 # -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+# Diodes only: the router's jumpers lengthened long nets by up to 1.7 ns,
+# and repair after them stops with EST-0104.
+repair_antennas sg13g2_antennanp -diode_only -iterations 5 -ratio_margin 20
+global_connect
+check_antennas -report_file $report_dir/6_3_antennas.rpt
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-check_antennas -report_file $report_dir/6_3_antennas.rpt
 check_legal
 check_macros
 check_supplies

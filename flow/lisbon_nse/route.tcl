@@ -14,9 +14,39 @@ foreach corner {slow fast} {
 read_db $build_dir/groute.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
+unset_case_analysis [get_ports scan_en]
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# -----------------------------------------------------------------------------
+# Repair after the antenna diodes
+# -----------------------------------------------------------------------------
+# A diode beside a far load lengthens its net, and a few long nets then break
+# the slew limit by up to 1.5 ns (2.5 ns of setup lost). Repair right after
+# repair_antennas stops with EST-0104, so the nets are routed again here,
+# with the adjustments of the global route stage, and repaired once more.
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
+file mkdir $report_dir
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/7_0_congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_0_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_0_congestion.rpt
+global_connect
+estimate_parasitics -global_routing
+check_antennas -report_file $report_dir/7_0_antennas.rpt
+report_stage $report_dir 7_0_route_repair
 
 # -----------------------------------------------------------------------------
 # Fill
@@ -29,18 +59,22 @@ check_legal
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
-file mkdir $report_dir
 set route_args [list \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer    Metal5 \
   -output_drc           $report_dir/7_1_route_drc.rpt \
   -verbose              1]
 detailed_route {*}$route_args
 
-# Diodes added here reopen the router's first passes, so the loop is short
-for {set round 1} {$round <= 2} {incr round} {
-  if {![check_antennas -report_file $report_dir/7_2_antennas.rpt]} break
+# The routed database is kept before the antenna round, which can fail to
+# place its diodes
+write_db $build_dir/route.odb
+
+# Fill leaves no room for diodes, so it comes out for the antenna round and
+# goes back after it. Diodes added here reopen the router's first passes,
+# so there is one round.
+if {[check_antennas -report_file $report_dir/7_2_antennas.rpt]} {
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route {*}$route_args
 }
@@ -79,3 +113,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route_$corner.spef
 }
 report_stage $report_dir 7_3_route
+
+# Functional mode, as sign-off times it
+set_case_analysis 0 [get_ports scan_en]
+report_stage $report_dir 7_4_route_func

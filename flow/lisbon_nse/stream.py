@@ -27,13 +27,17 @@ top_index = layout.cell(top).cell_index()
 
 # Cell views from the LEFs give way to the kit's layouts. The vias that the
 # reader made from the DEF stay.
+masters = set()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        masters.add(cell.name)
 
 for path in gds_files.split():
     layout.read(path)
 
+# Only the placed masters must have a layout: the SRAMs' GDS holds some
+# empty cells of its own (RM_IHPSG13_*_BITKIT_*).
 # The tile's GDS holds the kit's cells again, so its cells replace the ones
 # of the same name rather than add to them.
 allowed_empty = set(black_boxes.split())
@@ -52,7 +56,7 @@ stream.create_cell(top).copy_tree(layout.cell(top))
 
 errors = 0
 for cell in stream.each_cell():
-    if cell.is_empty() and cell.name not in allowed_empty:
+    if cell.is_empty() and cell.name in masters and cell.name not in allowed_empty:
         print(f"[ERROR] cell {cell.name} has no layout")
         errors += 1
     elif cell.name != top and cell.parent_cells() == 0:
