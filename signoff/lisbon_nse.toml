@@ -24,7 +24,15 @@ name   = "nse_tile"
 lef    = "build/nse_tile/views/nse_tile.lef"
 lib    = { slow = "build/nse_tile/views/nse_tile_slow.lib", typical = "build/nse_tile/views/nse_tile_typ.lib", fast = "build/nse_tile/views/nse_tile_fast.lib" }
 gds    = "build/nse_tile/final/final.gds"
-report = "build/signoff_tile/report.json"
+report = "build/signoff/nse_tile/report.json"
+
+# Scan chains 12 to 15, stitched by the flow after global placement; 0 to 11
+# run through the tiles
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow replaces every flop by its scan twin and stitches the top's four chains after global placement, so the RTL ties those scan outputs low"
 
 # Modes
 [[mode]]
@@ -64,3 +72,9 @@ load_ff = 10
 module = "nse_reset_sync"
 text   = ["test_mode ?"]
 reason = "the bench runs in functional mode with test_mode low; the bypass is exercised by the scan shift simulation of the netlists"
+
+# Reserved bits of the source word
+[[allow]]
+what   = "unread_input"
+names  = ["src_data[24]", "src_data[25]", "src_data[26]", "src_data[27]", "src_data[28]", "src_data[29]", "src_data[30]"]
+reason = "bits 30 to 24 of a source word are reserved and ignored, as the interface specification states"

@@ -32,6 +32,19 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 80 "$renamed tie nets renamed"
+
+# Synthesis used the tied scan outputs as constants, and once the chains are
+# stitched to the ports those nets keep the ports' names. Written out, each
+# would drive its port as well, so it takes a name of its own.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[regsub -all {[\[\]]} [$bterm getName] _]tie"
+    incr renamed
+  }
+}
+utl::info FLW 81 "$renamed nets renamed off port names"
 set final_dir $build_dir/final
 file mkdir $final_dir
 write_db  $final_dir/final.odb

@@ -2,9 +2,9 @@
 
 LISBON-NSE is the network solver of a real-time grid simulator, hardened on IHP SG13G2 at 140 MHz. Once per 1 us step it computes the node voltages of up to four subsystems as the product of each subsystem's precomputed inverse matrix and an injection vector of source injections and line waves, and it forms the outgoing line waves (b = 2v - a) into a history memory. Six identical solver tiles (`nse_tile`) of four MAC lanes each give 24 multiply-accumulates per cycle. The top (`lisbon_nse`) holds the tiles, six coefficient SRAMs, two history SRAMs, the step sequencer, the injection assembler, the wave crossbar, the result collector and an APB register block on its own clock.
 
-![Placed top level](doc/images/lisbon_nse_place.png)
+![Routed top level](doc/images/lisbon_nse_routed.png)
 
-The picture shows the placed top of run 5: the tile row in the middle, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3.
+The picture shows the routed top of run 7: the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3.
 
 ## Status
 
