@@ -10,9 +10,9 @@ The picture shows the routed top of run 7: the six tiles (white) in the middle r
 
 The design is not signed off.
 
-The solver tile `nse_tile` is signed off: `signoff run signoff/nse_tile.toml` gave `SIGNOFF PASS nse_tile: 28 passed` (run 6, repeated on commit 807c0e0 with the finished testbench). The top `lisbon_nse` is placed and meets its targets at placement (run 5), and its clock tree and routing are in progress: see `runs/README.rst` for the stage it reached. The top has no sign-off run yet, so the block as a whole is not signed off.
+The solver tile `nse_tile` is signed off: `signoff run signoff/nse_tile.toml` gave `SIGNOFF PASS nse_tile: 28 passed` (run 6, repeated on commit 807c0e0 with the finished testbench). The top `lisbon_nse` is routed to GDS with no router marker and a clean DRC and LVS, but its first whole sign-off run (run 7) gave `SIGNOFF FAIL`. Its open items stand in `signoff/pending` with their figures: setup on the `pclk` to `clk` request bound (-1.078 ns), hold at the history macros (-0.069 ns), slew and capacitance after the post-route antenna diodes, five clock pins over the slew limit, ten antenna nets, the crossing entries, and the record row. The skew across the hierarchy (1.31 ns routed) misses its target of 0.7 ns, and flat timing of the routed top misses two stall paths by up to 0.375 ns.
 
-Closed: specification and interface (`doc/`), reference model and bench cases, every RTL unit at full size (`LANES` = 4), the self-checking testbench of twelve runs (all pass at both levels, with coverage and mutant bars met), constraints of both modes at both levels, the tile from synthesis to GDS and its views, and the top through placement. Open: the top's clock tree, routing, GDS and sign-off, the surviving mutants listed under Verification below, and the hand-off views of the top.
+Closed: specification and interface (`doc/`), reference model and bench cases, every RTL unit at full size (`LANES` = 4), the self-checking testbench of twelve runs (all pass at both levels, with coverage and mutant bars met), constraints of both modes at both levels, the tile from synthesis to GDS and its views, and the top through routing and GDS. Open: the top's sign-off items above, the surviving mutants listed under Verification, the top's hand-off views (LEF and Liberty), and RTL freeze, which has not been declared.
 
 ## Targets and results
 
@@ -20,25 +20,25 @@ The table below holds each target of the hand-off sheet against the measured res
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.013 ns routed; top +0.02 ns placed | sign-off of run 6; run 5 |
-| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.074 ns in both modes | sign-off of run 6 |
+| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.013 ns; top -1.078 ns (pclk to clk request bound), +0.02 ns at placement | sign-off of runs 6 and 7; run 5 |
+| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.074 ns in both modes; top -0.044 ns | sign-off of runs 6 and 7 |
 | `pclk` | 20 ns, asynchronous | met at top placement | run 5 |
 | Scan shift | 25 MHz | tile met in mode `shift` | sign-off of run 6 |
 | Setup and hold uncertainty | 0.21 ns, 0.05 ns | in every SDC, held by the check `sdc` | sign-off of run 6 |
-| Skew within `clk`, across the hierarchy | 0.7 ns | 0.692 ns after the top's clock tree (flat, slow corner); tile alone 0.230 ns | top clock-tree stage; run 6 |
-| Port budgets | as locked | tile met; top met at placement | sign-off of run 6; early runs |
+| Skew within `clk`, across the hierarchy | 0.7 ns | 1.31 ns routed (0.88 ns after the clock tree), flat, slow corner; tile alone 0.230 ns | run 7 flat timing; run 6 |
+| Port budgets | as locked | tile met; top port skew 0.18 ns | sign-off of runs 6 and 7 |
 | Outline | 4:1 | 3,981 x 994 um (4.004:1) | run 5 |
 | Tile utilization at start | 58% | 57.8% | run 4 |
 | Channels between tiles | at most 25 um | 24.96 um | floorplan check, run 5 |
 | Pin edges | as specified | held by `scripts/check_floorplan.tcl` | run 5 |
-| Routing layers | tile Metal1 to Metal4, top up to Metal5 | tile met | sign-off of run 6 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.063%; top not measured | sign-off of run 6 |
+| Routing layers | tile Metal1 to Metal4, top up to Metal5 | met at both levels | sign-off of runs 6 and 7 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.063%, top 0.164%, sum 0.227% (`scripts/ir_sum.py`) | sign-off of runs 6 and 7 |
 | Tile flops behind clock gates | at least 85% | 99.9% (851 of 852) | `scripts/gated_share.py`, run 6 |
 | `FIGURE step_cycles` | at most 140 | 118 | bench, workload run |
 | `FIGURE macs_per_cycle` | at least 24 | 24 | bench, workload run |
-| Cells | tile 15,000, top 14,000 of its own (ceiling twice) | tile 11,438 synthesized (10,680 logic); top 13,411 logic | run 6; run 5 |
+| Cells | tile 15,000, top 14,000 of its own (ceiling twice) | tile 11,438 synthesized (10,680 logic); top 13,746 logic | runs 6 and 7 |
 
-The figures of the tile are from the sign-off run on commit 807c0e0. Figures marked placed were taken with ideal clocks.
+The figures of the tile are from the sign-off run on commit 807c0e0, and those of the top from run 7 with the flow of commit 78628ed (see `runs/run07_top_route.rst`). Figures at placement were taken with ideal clocks.
 
 ## Verification
 
@@ -48,9 +48,9 @@ Weaknesses that are known and not yet answered:
 
 - Mutants that survive without failing the bars: the sticky bit of one lane stuck at 1, the lost resets of the tile's first valid flop and of its reset retiming flop (both flushed while the reset is held with the clock running), `prdata` outside completing cycles (left unspecified), and the deferred crossbar write address against a same-cycle APB write to the same history word (not timeable from the ports).
 - RTL simulation does not model two synchronizers that resolve on different edges, so the cross-reset handshake cases rest on the structure and the crossing check.
-- Flat timing at the top's placement missed the stall fan-out to the east-wing copies by up to 0.266 ns with the 0.7 ns skew allowance; it has to be judged on the routed top.
+- Flat timing of the routed top misses the stall fan-out to the copies of feeder 0 and broadcast stage 1 by up to 0.375 ns.
 - The tile's setup margin after routing is +0.013 ns.
-- The scan shift simulation and the flat timing have run on placed databases only at the top.
+- The scan shift simulation has run on placed databases only at the top.
 
 ## Building
 
