@@ -188,7 +188,7 @@ tile-image: $(TILE)/place.odb
 TOP     := $(BUILD)/lisbon_nse
 TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC := constraints/lisbon_nse_func.sdc
-TOP_SET := $(call hashes,flow/lisbon_nse/settings.tcl $(COMMON_TCL) $(TOP_SDC)) $(TILE_VIEWS)
+TOP_SET := $(call hashes,flow/lisbon_nse/settings.tcl $(COMMON_TCL) $(TOP_SDC)) $(TILE_ROUTED_VIEWS)
 
 $(TOP)/synth/1_synth.v: $(call hashes,$(TOP_RTL) $(TOP_SDC) flow/lisbon_nse/config.mk) $(TILE_VIEWS)
 	$(call orfs_synth,lisbon_nse)

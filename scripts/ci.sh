@@ -39,10 +39,9 @@ step tile_place make tile-place
 step tile_early  signoff run signoff/nse_tile.toml --early build/nse_tile/place.odb --out build/ci/early_tile -j 4
 step tile_check  make tile-check
 
-# Top synthesis and floorplan
+# Top synthesis; its floorplan needs the routed tile, which CI does not build
 step top_synth     make top-synth
 step top_early     signoff run signoff/lisbon_nse.toml --early build/lisbon_nse/synth/1_synth.v --out build/ci/early_top -j 4
-step top_floorplan make top-floorplan
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
