@@ -40,7 +40,7 @@ proc write_corner_spef {nominal corner path} {
 
 # Insertion delay and spread of the clock arrivals at the registers, at each
 # corner. report_clock_skew pairs launch and capture and reads far more than
-# the spread, so the arrivals are listed from the SDC helper's measurement.
+# the spread, so the arrivals are listed from the measurement in the signoff SDC procedures.
 proc report_register_arrivals {path} {
   lassign [::clock_arrival::measure clk] name pins means
   set file [open $path w]
