@@ -78,3 +78,43 @@ reason = "the bench runs in functional mode with test_mode low; the bypass is ex
 what   = "unread_input"
 names  = ["src_data[24]", "src_data[25]", "src_data[26]", "src_data[27]", "src_data[28]", "src_data[29]", "src_data[30]"]
 reason = "bits 30 to 24 of a source word are reserved and ignored, as the interface specification states"
+
+# Reset release
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage_q"]
+modes  = ["func"]
+reason = "rst_n is asserted asynchronously and released through the hub's two-stage reset synchronizer on clk, from which every clk reset tree starts"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb.u_preset_sync.stage_q"]
+modes  = ["func"]
+reason = "presetn is asserted asynchronously and released through a two-stage reset synchronizer on pclk, which clears the APB slave and its side of the handshake"
+
+# Reset views across the APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_preset_sync.stage_q[1]", "u_reset_sync.stage_q[1]"]
+to     = ["u_apb.u_bank.u_preset_sync.meta_q", "u_apb.u_slave.u_clk_rst_sync.meta_q"]
+reason = "each side of the handshake takes the other domain's released reset as a level through a two-flop nse_sync, whose output clears its own handshake flops synchronously"
+
+# APB request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_slave.req", "u_apb.u_bank.ack"]
+to     = ["u_apb.u_bank.u_req_sync.meta_q", "u_apb.u_slave.u_ack_sync.meta_q"]
+reason = "req and ack are the four-phase levels of the handshake, each a flop of its own clock that reaches the other clock only through a two-flop nse_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_slave.req_addr", "u_apb.u_slave.req_wdata", "u_apb.u_slave.req_write"]
+reason = "the request fields load only as req rises and stay unchanged until the next request, which waits for the synchronized ack to fall, and every clk register that they reach loads only while the synchronized req is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_bank.rsp_rdata", "u_apb.u_bank.rsp_error"]
+to     = ["u_apb.u_slave.prdata", "u_apb.u_slave.pslverr"]
+reason = "the response loads only at the edge where ack rises and stays unchanged until the next request is taken, and prdata and pslverr load it only while the synchronized ack is high"
