@@ -219,7 +219,12 @@ $(TOP)/groute.odb: $(TOP)/cts.odb $(call hashes,flow/lisbon_nse/groute.tcl) $(TO
 $(TOP)/route.odb: $(TOP)/groute.odb $(call hashes,flow/lisbon_nse/route.tcl) $(TOP_CLOSE)
 	$(call openroad_stage,lisbon_nse,route)
 
-$(TOP)/final/final.odb: $(TOP)/route.odb $(call hashes,flow/lisbon_nse/final.tcl) $(TOP_CLOSE)
+# Repair on extracted wires and the clock balance across the hierarchy, as an
+# ECO on the routed database
+$(TOP)/eco.odb: $(TOP)/route.odb $(call hashes,flow/lisbon_nse/eco.tcl flow/lisbon_nse/balance.tcl flow/parasitics.tcl flow/extract.tcl) $(TOP_CLOSE)
+	$(call openroad_stage,lisbon_nse,eco)
+
+$(TOP)/final/final.odb: $(TOP)/eco.odb $(call hashes,flow/lisbon_nse/final.tcl flow/parasitics.tcl) $(TOP_CLOSE)
 	@mkdir -p $(TOP)/final $(TOP)/logs
 	rm -f $@
 	$(OPENROAD) -exit -no_init flow/lisbon_nse/final.tcl > $(TOP)/logs/final.log 2>&1
@@ -243,10 +248,11 @@ $(TOP)/final/final.gds: $(TOP)/final/final.odb $(call hashes,flow/lisbon_nse/str
 $(TOP)/images/final.png: $(TOP)/final/final.odb
 	$(call stage_image,lisbon_nse,$(TOP_LEFS),$(TOP)/final/final.odb,final,2000)
 
-.PHONY: top-cts top-groute top-route top-final top-final-image top-signoff
+.PHONY: top-cts top-groute top-route top-eco top-final top-final-image top-signoff
 top-cts:         $(TOP)/cts.odb
 top-groute:      $(TOP)/groute.odb
 top-route:       $(TOP)/route.odb
+top-eco:         $(TOP)/eco.odb
 top-final:       $(TOP)/final/final.odb $(TOP)/final/final.gds
 top-final-image: $(TOP)/images/final.png
 
@@ -268,6 +274,9 @@ top-check: $(TOP)/place.odb
 
 top-image: $(TOP)/place.odb
 	$(call image,lisbon_nse,$(KIT_LEFS) $(SRAM_LEFS) $(TILE)/abstract/nse_tile.lef)
+
+# Top level views and the hand-off set
+include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -30,9 +30,9 @@ step() {
 # Reference model
 step model python3 model/test_model.py
 
-# Function at both levels
-step tile_function signoff run signoff/nse_tile.toml --only lock,design,bench,mutants --out build/ci/signoff_tile -j 4
-step top_function  signoff run signoff/lisbon_nse.toml --only lock,design,bench,mutants --out build/ci/signoff_top -j 4
+# Function and coverage at both levels; coverage runs from RTL freeze on
+step tile_function signoff run signoff/nse_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_tile -j 4
+step top_function  signoff run signoff/lisbon_nse.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top -j 4
 
 # Tile flow through placement
 step tile_place make tile-place

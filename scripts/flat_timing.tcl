@@ -130,11 +130,15 @@ foreach tile $tiles {
 # The flow names each split tie net after its tie cell, so the SPEF's inner
 # nodes of those nets (tie_tiehi_3:4) read as pins that do not exist. Those
 # warnings are counted; any other one means the SPEF and netlist differ.
+# Names hold slashes, so each file is read with the divider that it states.
 set tie_nodes 0
 proc read_parasitics {args} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} [lindex $args end]] 1]
+  sta::set_path_divider $divider
   sta::redirect_string_begin
   set failed [catch {read_spef {*}$args} message]
   set text [sta::redirect_string_end]
+  sta::set_path_divider /
   if {$failed} {
     stop "read_spef $args: $message"
   }

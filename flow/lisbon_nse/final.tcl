@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/parasitics.tcl
 source flow/lisbon_nse/settings.tcl
 source flow/lisbon_nse/clock.tcl
 
@@ -12,7 +13,7 @@ read_corners {slow fast} 1
 foreach corner {slow fast} {
   read_liberty -corner $corner $tile_dir/nse_tile_$corner.lib
 }
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
@@ -55,15 +56,9 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $final_dir/lisbon_nse_nominal.spef
-foreach corner {slow typ fast} {
-  write_corner_spef $final_dir/lisbon_nse_nominal.spef $corner $final_dir/lisbon_nse_$corner.spef
-}
-file delete $final_dir/lisbon_nse_nominal.spef
+extract_corners $final_dir/lisbon_nse {slow typ fast}
 foreach corner {slow fast} {
-  read_spef -corner $corner $final_dir/lisbon_nse_$corner.spef
+  read_corner_spef $corner $final_dir/lisbon_nse_$corner.spef
 }
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,174 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Top level repair rounds on the routed database
+# -----------------------------------------------------------------------------
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/parasitics.tcl
+source flow/lisbon_nse/settings.tcl
+source flow/lisbon_nse/clock.tcl
+source flow/lisbon_nse/balance.tcl
+
+read_views [concat [sram_lefs] [list $tile_dir/nse_tile.lef]]
+read_corners {slow fast} 1
+foreach corner {slow fast} {
+  read_liberty -corner $corner $tile_dir/nse_tile_$corner.lib
+  set tile_min_insertion($corner) [tile_insertion $tile_dir/nse_tile_$corner.lib min]
+  set tile_max_insertion($corner) [tile_insertion $tile_dir/nse_tile_$corner.lib max]
+}
+read_db $build_dir/route.odb
+plain_names
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+# Nets that repair makes have no parasitics until the next extraction, so
+# repair takes them as short. Without the weakest buffer, and with long wires
+# split by length, a new net cannot end up on a buffer that cannot drive it.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+
+set eco_dir $build_dir/eco
+file mkdir $eco_dir $report_dir
+set sram_lead 0.30
+set route_args [list -output_drc $report_dir/9_route_drc.rpt -verbose 1]
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# Extraction rewrites the router's patch wires, so the database as it stands
+# is extracted in a session of its own and only the SPEF comes back.
+proc extract_current {name} {
+  set prefix $::eco_dir/$name
+  write_db $prefix.odb
+  exec env EXTRACT_DB=$prefix.odb EXTRACT_PREFIX=$prefix EXTRACT_CORNERS=slow\ fast \
+    openroad -exit -no_init flow/extract.tcl > $::build_dir/logs/eco_extract_$name.log 2>@1
+  foreach corner {slow fast} {
+    read_corner_spef $corner ${prefix}_$corner.spef
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Nets to reroute
+# -----------------------------------------------------------------------------
+# A net is routed again when its pins or their cells change. The pins and
+# the cells' masters and places are kept before the edits.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc destroy_changed_wires {before} {
+  set after [net_signatures]
+  set count 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 93 "$count changed nets lose their wires"
+}
+
+# -----------------------------------------------------------------------------
+# Rounds
+# -----------------------------------------------------------------------------
+# Each round times the database on its extracted wires. Nets that a round
+# makes or changes have no parasitics until the next extraction, so repair
+# sees them short, and the second round corrects what the first one got
+# wrong. Extracted parasitics and estimates cannot be mixed in one session
+# (EST-0104), and incremental global routing crashed on nets that repair
+# had destroyed, so every net gets new guides and the router keeps the wires
+# that are left.
+for {set round 1} {$round <= 2} {incr round} {
+  extract_current round_$round
+  report_stage $report_dir 9_${round}_0_input
+  remove_fillers
+  set before [net_signatures]
+
+  # Clock pins over 0.17 ns of slew at the slow corner are near sign-off's
+  # 150 ps bound at the typical one, so they are buffered ahead of the
+  # balance.
+  repair_clock_slew 0.17 $report_dir/9_${round}_1_clock_slew.rpt
+  if {[catch {balance_clock 0.60 0.10 slow $report_dir/9_${round}_1_clock_balance.rpt} message]} {
+    puts $::errorInfo
+    utl::error FLW 99 "clock balance of round $round: $message"
+  }
+
+  # Margins on slew and capacitance leave room for the diodes of the
+  # antenna rounds.
+  repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 500
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  remove_rebuffer_chains
+  split_wide_nets 8
+  global_connect
+  detailed_placement
+  check_legal
+  destroy_changed_wires $before
+  report_stage $report_dir 9_${round}_2_repair
+
+  set_global_routing_layer_adjustment Metal2 0.40
+  set_global_routing_layer_adjustment Metal3 0.30
+  set_global_routing_layer_adjustment Metal4 0.10
+  set_global_routing_layer_adjustment Metal5 0.10
+  global_route -congestion_iterations 100 -congestion_report_file $report_dir/9_${round}_3_congestion.rpt
+
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_args
+
+  # Each antenna round reroutes the nets it touches
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set antenna_nets [check_antennas -report_file $report_dir/9_antennas.rpt]
+    utl::info FLW 94 "round $round, antenna pass $pass: $antenna_nets nets"
+    if {!$antenna_nets} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$route_args
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+check_legal
+check_supplies
+check_grid $supply_nets
+set antenna_nets [check_antennas -report_file $report_dir/9_antennas.rpt]
+set markers 0
+if {[file exists $report_dir/9_route_drc.rpt]} {
+  set drc [open $report_dir/9_route_drc.rpt r]
+  set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+set count [open $report_dir/9_route_drc_count.rpt w]
+puts $count "detailed route markers $markers"
+puts $count "antenna nets $antenna_nets"
+close $count
+utl::info FLW 95 "detailed route markers $markers, antenna nets $antenna_nets"
+write_db $build_dir/eco.odb
+
+# -----------------------------------------------------------------------------
+# Timing on extracted wires
+# -----------------------------------------------------------------------------
+extract_current eco
+report_stage $report_dir 9_4_eco
+report_register_arrivals $report_dir/9_4_clock.rpt
+report_clock_balance $report_dir/9_4_clock_balance.rpt {slow fast}
+set_case_analysis 0 [get_ports scan_en]
+report_stage $report_dir 9_5_eco_func
