@@ -251,6 +251,8 @@ Stage            Channel  Tiles        Farthest feeder x  Stage x       Each hop
 
 ``clk`` enters on the south edge at the hub, and one tree serves the whole hierarchy. Its trunk runs through the hub into the four wing channels, and one branch serves each tile site. That branch feeds the tile's ``clk`` pin, the feeder and the site flops (the stall copy, ``rd_sel``, and the readout capture and shift registers). The site flops therefore share all but the last stages of their clock with the tile's own flops. The tile's internal insertion delay, taken from its timing view, is counted when the tree is balanced, so that the skew between any two ``clk`` flops of the block, inside or outside a tile, stays within 0.7 ns. ``pclk`` enters on the west edge and has its own small tree in the APB block.
 
+The tree builder balances gated branches, the tiles' clock pins and the site branches only coarsely, so the routed top is balanced once more on extracted wires. Every net of the tree that clocks registers, and every tile pin with its site branch, forms a group whose arrival window is that of the registers behind it (for a tile, its pin arrival plus the minimum and maximum clock tree path of its timing view). The latest group fixes the top of a 0.6 ns window, and a group that starts below the window gets a string of buffers ahead of its driver, as long as its latest register stays inside. A site branch or an earlier string can also lose buffers. The SRAM clock pins are kept 0.3 ns ahead of the registers' mean arrival, because their read paths bind and their inputs have time to spare. Clock pins whose slew at the slow corner is over 0.17 ns get a buffer of their own first.
+
 Every clock gate is ``sg13g2_slgcp_1`` behind ``nse_clock_gate``, with its test enable driven by ``scan_en``. In the tile, every data register is gated by its stage's valid bit and the stall, and the valid, first and last flops by the stall alone. At least 85% of the tile's flops must be behind clock gates. The measured share comes from the run records.
 
 The only paths between ``clk`` and ``pclk`` start at a handshake flop or at a request or response data register. They are constrained with ``set_max_delay -datapath_only`` to one ``clk`` period (7.14 ns), which keeps the data ahead of the synchronized request or acknowledge that qualifies it. The reset pins are asynchronous. In ``func`` mode they drive only the clears of their synchronizers, so only their wires are bounded and they carry no hold check.

@@ -8,6 +8,7 @@
 # -----------------------------------------------------------------------------
 # Every net of the clk tree that clocks a register or an SRAM makes a group,
 # listed parents first, with the driver's input as the place for its delay.
+# A site's own net makes one too, since its delay string sits ahead of it.
 # The tree builder hung the register tree's delay buffers on the tiles'
 # nets, so each tile makes a group of its own, with its clock pin and the
 # input of its site's delay string as the places for its delay. A group's
@@ -87,7 +88,7 @@ proc clock_groups {root} {
         sram     { lappend srams $iterm }
       }
     }
-    if {[llength $registers] || [llength $srams]} {
+    if {[llength $registers] || [llength $srams] || [string match site_clock_* [$net getName]]} {
       lappend groups [dict create net $net inputs [driver_input $driver] site $site parent $parent \
         gated $gated registers $registers tiles {} srams $srams]
       set parent [expr {[llength $groups] - 1}]
@@ -175,7 +176,7 @@ proc removable_delay {iterm} {
       set buffer [$other getInst]
     }
   }
-  if {[regexp {^(site_delay_buffer_|balance_\d+_buffer$)} [$buffer getName]]} {
+  if {[regexp {^(site_delay_buffer_|balance\d*_\d+_buffer$)} [$buffer getName]]} {
     return $buffer
   }
   return ""
@@ -219,7 +220,7 @@ proc merge_span {span times} {
   return [list $low $high]
 }
 
-proc balance_clock {window step corner report} {
+proc balance_clock {window step corner prefix report} {
   set file   [open $report w]
   set groups [clock_groups [[ord::get_db_block] findNet clk]]
   set count  [llength $groups]
@@ -293,7 +294,7 @@ proc balance_clock {window step corner report} {
     set stages $plan($index)
     foreach input $inputs {
       for {set stage 0} {$stage < $stages} {incr stage} {
-        set feed [delay_pins [list $input] [format "balance_%d" $added] sg13g2_buf_2]
+        set feed [delay_pins [list $input] [format "%s_%d" $prefix $added] sg13g2_buf_2]
         if {$stage == 0 && ![info exists chain_start($index)]} {
           set chain_start($index) $feed
         }
@@ -358,7 +359,7 @@ proc balance_clock {window step corner report} {
         incr stages
       }
       for {set stage 0} {$stage < $stages} {incr stage} {
-        delay_pins [list $iterm] [format "balance_%d" $added] sg13g2_buf_2
+        delay_pins [list $iterm] [format "%s_%d" $prefix $added] sg13g2_buf_2
         incr added
       }
       set time [expr {$time + $stages * $step}]

@@ -16,8 +16,18 @@ foreach corner {slow fast} {
   set tile_min_insertion($corner) [tile_insertion $tile_dir/nse_tile_$corner.lib min]
   set tile_max_insertion($corner) [tile_insertion $tile_dir/nse_tile_$corner.lib max]
 }
-read_db $build_dir/route.odb
-plain_names
+# A rerun can start at a later round from the database that an earlier run
+# saved at that round's start.
+set first_round 1
+if {[info exists ::env(ECO_FIRST_ROUND)]} {
+  set first_round $::env(ECO_FIRST_ROUND)
+}
+if {$first_round > 1} {
+  read_db $build_dir/eco/round_$first_round.odb
+} else {
+  read_db $build_dir/route.odb
+  plain_names
+}
 
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -87,12 +97,14 @@ proc destroy_changed_wires {before} {
 # -----------------------------------------------------------------------------
 # Each round times the database on its extracted wires. Nets that a round
 # makes or changes have no parasitics until the next extraction, so repair
-# sees them short, and the second round corrects what the first one got
-# wrong. Extracted parasitics and estimates cannot be mixed in one session
+# sees them short, and each later round corrects what the one before got
+# wrong. The last round only resizes for setup, so that it makes no new net,
+# and the nets of its hold buffers are short. Extracted parasitics and estimates cannot be mixed in one session
 # (EST-0104), and incremental global routing crashed on nets that repair
 # had destroyed, so every net gets new guides and the router keeps the wires
 # that are left.
-for {set round 1} {$round <= 2} {incr round} {
+set last_round 4
+for {set round $first_round} {$round <= $last_round} {incr round} {
   extract_current round_$round
   report_stage $report_dir 9_${round}_0_input
   remove_fillers
@@ -102,15 +114,21 @@ for {set round 1} {$round <= 2} {incr round} {
   # 150 ps bound at the typical one, so they are buffered ahead of the
   # balance.
   repair_clock_slew 0.17 $report_dir/9_${round}_1_clock_slew.rpt
-  if {[catch {balance_clock 0.60 0.10 slow $report_dir/9_${round}_1_clock_balance.rpt} message]} {
+  if {[catch {balance_clock 0.60 0.10 slow balance$round $report_dir/9_${round}_1_clock_balance.rpt} message]} {
     puts $::errorInfo
     utl::error FLW 99 "clock balance of round $round: $message"
   }
 
   # Margins on slew and capacitance leave room for the diodes of the
-  # antenna rounds.
-  repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 500
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  # antenna rounds. Wires are split at 1,400 um, about the buffer distance
+  # that repair reports as best here, since 500 um added 1,600 buffers and
+  # global routing then overflowed.
+  repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 1400
+  if {$round < $last_round} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  } else {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning
+  }
   repair_timing -hold -hold_margin 0.05
   remove_rebuffer_chains
   split_wide_nets 8
