@@ -55,6 +55,8 @@ SPEF        extracted parasitics of each level
 SDC         constraints of each level in the ``func`` and ``shift`` modes
 ==========  ===================================================================
 
-The kit characterizes the SRAM macros at its fast corner at 1.32 V and -55 C, and the block's fast views use those models with the standard cells at 1.32 V and -40 C.
+The kit characterizes the SRAM macros at its fast corner at 1.32 V and -55 C, and the block's fast views use those models with the standard cells at 1.32 V and -40 C. ``make handoff`` copies the set into ``build/handoff``, with a typical corner as well, and writes a manifest of SHA-256 sums. Each Liberty view was written in a session with its corner alone loaded, with an ideal drive on the clock ports and without derates or uncertainty, so the chip applies its own. The views cover the ``func`` mode.
+
+The top's instance names hold slashes, so its SPEF states a bar (``|``) as the hierarchy divider, and a reader must use the divider that the file states. The SDC files source the sign-off command's helper procedures (``at_mean_arrival``) and are therefore not standalone.
 
 Every figure of the layout (area, utilization, pin positions, insertion delay, slack, power and IR drop) comes from the run records in runs/. The README states whether the build that produced the views has signed off.

@@ -10,14 +10,39 @@ The clock balance plans every step on extracted arrivals before any edit, since 
 
 Three attempts failed on the way and are kept here because they shaped the stage. Incremental global routing crashed in ``updateDirtyRoutes`` on nets that repair had destroyed. Mixing extracted parasitics with placement estimates stopped repair with EST-0104. Splitting wires at 500 um added 1,600 buffers and global routing overflowed.
 
-=============================================  ===============  ===============  ===============
-Figure (slow corner unless stated)             Run 7 (routed)   After round 2    After round 3
-=============================================  ===============  ===============  ===============
-Setup, func mode, flow's extracted timing      -1.08 ns         -0.18 ns         -0.35 ns
-Top register arrivals, min to max              3.53 to 4.66 ns  3.95 to 5.05 ns  3.98 to 4.65 ns
-Top register spread                            1.13 ns          1.10 ns          0.66 ns
-Tile clock pins, earliest to latest            2.29 to 2.94 ns  3.03 to 3.19 ns  3.04 to 3.20 ns
-Router markers, antenna nets                   0, 10            0, 0             0, 0
-=============================================  ===============  ===============  ===============
+The flow's own figures after each round are given below, on its extracted wires at the slow corner.
+
+=========================================  ===============  ===============  ===============  ===============
+Figure                                     Run 7 (routed)   After round 2    After round 3    After round 4
+=========================================  ===============  ===============  ===============  ===============
+Setup, ``func`` mode                       -1.08 ns         -0.18 ns         -0.35 ns         +0.06 ns
+Top register arrivals, first to last       3.53 to 4.66 ns  3.95 to 5.05 ns  3.98 to 4.65 ns  3.96 to 4.65 ns
+Top register spread                        1.13 ns          1.10 ns          0.66 ns          0.69 ns
+Tile clock pins, earliest to latest        2.29 to 2.94 ns  3.03 to 3.19 ns  3.04 to 3.20 ns  n/a
+Router markers, antenna nets               0, 10            0, 0             0, 0             0, 0
+=========================================  ===============  ===============  ===============  ===============
+
+The layout after round 4 went through the final stage and a whole sign-off run with ``--record``. Its verdict was ``SIGNOFF FAIL`` with 26 checks passed. The failed checks (antenna, slack, clocks, record) failed only because their pending rows had nothing left under them, and those rows have been removed. What stays open is electrical, in both modes at the slow corner::
+
+    slew: 3 pins over; worst tile_diode_374/A 2.806 ns (at most 2.507), g_hist[1].u_hist/_5_/A 2.608 ns
+    capacitance: 2 pins over; worst g_hist[0].u_hist/u_macro/B_DOUT[12] 67.64 fF (at most 64)
+
+=========================================  ===========================  ===========================
+Sign-off figure                            Run 7                        Run 8
+=========================================  ===========================  ===========================
+Setup, ``func``, slow                      -1.078 ns, 266 endpoints     +0.058 ns
+Hold, ``func``, fast and slow              -0.044 ns, -0.069 ns         +0.053 ns, +0.129 ns
+Hold, ``shift``, fast                      -0.044 ns                    +0.057 ns
+Clock slew, typical                        388 ps, 5 pins over          88 ps
+Port skew of ``clk``, slow                 0.184 ns                     0.125 ns
+Antenna nets                               10                           0
+Slew and capacitance pins over             49 and 56                    3 and 2
+Power, workload, typical                   30.7 mW                      31.2 mW
+IR drop, worst rail                        0.164%                       0.167%
+=========================================  ===========================  ===========================
+
+The project's own checks ran on the sign-off layout. ``scripts/flat_timing.tcl`` passed all 66 stall and broadcast groups, where run 7 had missed two stall copies by up to 0.375 ns, and its new skew measurement gave 0.685 ns at slow and 0.405 ns at fast over 9,194 registers. On run 7's layout the same measurement gave 1.305 ns and failed, as it should. The scan shift simulation passed all 16 chains on the final netlist, the four-state check passed, the floorplan check passed 18 items, and the summed IR drop is 0.230%. The flat timing script had first read the sign-off SPEF under a bar divider, like the flow, but the netlists it reads are Verilog, whose escaped names match that SPEF only under the default divider, and 14,263 drivers went unannotated; the script keeps the default divider.
+
+Not done: the hand-off set was not rebuilt by ``make handoff`` from this layout, and the top views were written by hand with the committed script.
 
 The rounds were run with the committed script at four threads. Rounds 1 and 2 ran in one session. Rounds 3 and 4 were added afterwards and started from the database that round 2 (and then round 3) had written, through ``ECO_FIRST_ROUND``, so a rebuild by ``make``, which runs all four rounds in one session, may differ slightly from these figures.

@@ -130,15 +130,11 @@ foreach tile $tiles {
 # The flow names each split tie net after its tie cell, so the SPEF's inner
 # nodes of those nets (tie_tiehi_3:4) read as pins that do not exist. Those
 # warnings are counted; any other one means the SPEF and netlist differ.
-# Names hold slashes, so each file is read with the divider that it states.
 set tie_nodes 0
 proc read_parasitics {args} {
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} [lindex $args end]] 1]
-  sta::set_path_divider $divider
   sta::redirect_string_begin
   set failed [catch {read_spef {*}$args} message]
   set text [sta::redirect_string_end]
-  sta::set_path_divider /
   if {$failed} {
     stop "read_spef $args: $message"
   }
@@ -471,6 +467,47 @@ for {set index 0} {$index < 6} {incr index} {
 }
 
 # -----------------------------------------------------------------------------
+# Skew within clk across the hierarchy
+# -----------------------------------------------------------------------------
+# Every clk register of the top and of the six tiles, with the arrival
+# midway between early and late, as sign-off measures port skew
+set skews {}
+if {$clock_tree} {
+  sta::worst_slack_cmd max
+  foreach corner {slow fast} {
+    set arrivals($corner) {}
+  }
+  foreach flop $flops {
+    set pin [get_pins -quiet "[get_full_name $flop]/CLK"]
+    if {$pin eq ""} continue
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk]} continue
+    foreach corner {slow fast} {
+      if {![dict exists $times clk $corner]} {
+        fail "no clk arrival at [get_full_name $pin] at $corner"
+        continue
+      }
+      lappend arrivals($corner) [list [dict get $times clk $corner] [get_full_name $pin]]
+    }
+  }
+  foreach corner {slow fast} {
+    if {![llength $arrivals($corner)]} {
+      fail "no clk register arrivals at $corner"
+      continue
+    }
+    set sorted [lsort -real -index 0 $arrivals($corner)]
+    lassign [lindex $sorted 0] earliest first
+    lassign [lindex $sorted end] latest last
+    set spread [expr {($latest - $earliest) * 1e9}]
+    lappend skews [format "skew         %s: %.3f ns over %d clk registers (at most %.1f), %.3f ns at %s to %.3f ns at %s" \
+      $corner $spread [llength $sorted] $allowed_skew [expr {$earliest * 1e9}] $first [expr {$latest * 1e9}] $last]
+    if {$spread > $allowed_skew} {
+      fail [format "skew within clk across the hierarchy at %s: %.3f ns (at most %.1f)" $corner $spread $allowed_skew]
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Summary
 # -----------------------------------------------------------------------------
 puts ""
@@ -480,6 +517,9 @@ foreach row $rows {
   puts [format "%-44s %-5s %-6s %6s %10s  %s" $name $check $corner $count $slack $path]
 }
 puts ""
+foreach line $skews {
+  puts $line
+}
 puts "paths in $report_file"
 
 if {[llength $failures]} {

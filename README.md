@@ -4,15 +4,17 @@ LISBON-NSE is the network solver of a real-time grid simulator, hardened on IHP 
 
 ![Routed top level](doc/images/lisbon_nse_routed.png)
 
-The picture shows the routed top of run 7: the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3.
+The picture shows the routed top of run 8: the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3.
 
 ## Status
 
 The design is not signed off.
 
-The solver tile `nse_tile` is signed off: `signoff run signoff/nse_tile.toml` gave `SIGNOFF PASS nse_tile: 28 passed` (run 6, repeated on commit 807c0e0 with the finished testbench). The top `lisbon_nse` is routed to GDS with no router marker and a clean DRC and LVS, but its first whole sign-off run (run 7) gave `SIGNOFF FAIL`. Its open items stand in `signoff/pending` with their figures: setup on the `pclk` to `clk` request bound (-1.078 ns), hold at the history macros (-0.069 ns), slew and capacitance after the post-route antenna diodes, five clock pins over the slew limit, ten antenna nets, the crossing entries, and the record row. The skew across the hierarchy (1.31 ns routed) misses its target of 0.7 ns, and flat timing of the routed top misses two stall paths by up to 0.375 ns.
+The solver tile `nse_tile` is signed off: `signoff run signoff/nse_tile.toml` gave `SIGNOFF PASS nse_tile: 28 passed` (run 6, repeated on commit 807c0e0 with the finished testbench). The top `lisbon_nse` was repaired on its routed database by the ECO rounds of run 8, and its whole sign-off run (`signoff run signoff/lisbon_nse.toml --record`, flow of commit 6019a43) left two open items, both in `signoff/pending`: three pins over the slew limit at the slow corner (worst 2.806 ns against 2.507) and two SRAM outputs over their 64 fF pin limit (67.6 fF). Setup (+0.058 ns), hold (+0.053 ns), clock slew, antennas, crossings, DRC, LVS, equivalence, IR drop and power passed. That run printed `SIGNOFF FAIL`, because the rows of the items it closed were still in the pending file; they have been removed since. The project's own checks passed on that layout: flat timing of the stall and broadcast paths, the skew across the hierarchy, the scan shift of all 16 chains, the four-state check, the floorplan check and the summed IR drop.
 
-Closed: specification and interface (`doc/`), reference model and bench cases, every RTL unit at full size (`LANES` = 4), the self-checking testbench of twelve runs (all pass at both levels, with coverage and mutant bars met), constraints of both modes at both levels, the tile from synthesis to GDS and its views, and the top through routing and GDS. Open: the top's sign-off items above, the surviving mutants listed under Verification, the top's hand-off views (LEF and Liberty), and RTL freeze, which has not been declared.
+RTL freeze is declared: the RTL and the testbench are frozen as of commit 2d74060, from which they have not changed. Runs 7 and 8 called for no RTL change, since the request path of run 7 was a flow fault. The laid-out outline is a die of 3,981.12 x 994.14 um with a core of 3,980.16 x 986.58 um. Later RTL changes need a reason from a report, a review or a failing test.
+
+Closed: specification and interface (`doc/`), reference model and bench cases, every RTL unit at full size (`LANES` = 4), the self-checking testbench of twelve runs (all pass at both levels, with coverage and mutant bars met), constraints of both modes at both levels, the tile from synthesis to GDS and its views, the top through routing, ECO, GDS and its views, and RTL freeze. Open: the two electrical items above, the surviving mutants listed under Verification, and a rebuild of the top by `make` in one session (the ECO rounds of run 8 were run by hand with the committed scripts, see `runs/run08_top_eco.rst`).
 
 ## Targets and results
 
@@ -20,25 +22,25 @@ The table below holds each target of the hand-off sheet against the measured res
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.013 ns; top -1.078 ns (pclk to clk request bound), +0.02 ns at placement | sign-off of runs 6 and 7; run 5 |
-| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.074 ns in both modes; top -0.044 ns | sign-off of runs 6 and 7 |
-| `pclk` | 20 ns, asynchronous | met at top placement | run 5 |
-| Scan shift | 25 MHz | tile met in mode `shift` | sign-off of run 6 |
+| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.013 ns; top +0.058 ns | sign-off of runs 6 and 8 |
+| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.074 ns in both modes; top +0.053 ns (`func`), +0.057 ns (`shift`) | sign-off of runs 6 and 8 |
+| `pclk` | 20 ns, asynchronous | met, with the request and response bounds of one `clk` period | sign-off of run 8 |
+| Scan shift | 25 MHz | met in mode `shift` at both levels (top setup +25.1 ns) | sign-off of runs 6 and 8 |
 | Setup and hold uncertainty | 0.21 ns, 0.05 ns | in every SDC, held by the check `sdc` | sign-off of run 6 |
-| Skew within `clk`, across the hierarchy | 0.7 ns | 1.31 ns routed (0.88 ns after the clock tree), flat, slow corner; tile alone 0.230 ns | run 7 flat timing; run 6 |
-| Port budgets | as locked | tile met; top port skew 0.18 ns | sign-off of runs 6 and 7 |
+| Skew within `clk`, across the hierarchy | 0.7 ns | 0.685 ns slow, 0.405 ns fast, over 9,194 registers (1.305 ns in run 7) | `scripts/flat_timing.tcl` on the sign-off layout of run 8 |
+| Port budgets | as locked | tile met; top met, port skew 0.125 ns | sign-off of runs 6 and 8 |
 | Outline | 4:1 | 3,981 x 994 um (4.004:1) | run 5 |
 | Tile utilization at start | 58% | 57.8% | run 4 |
 | Channels between tiles | at most 25 um | 24.96 um | floorplan check, run 5 |
 | Pin edges | as specified | held by `scripts/check_floorplan.tcl` | run 5 |
-| Routing layers | tile Metal1 to Metal4, top up to Metal5 | met at both levels | sign-off of runs 6 and 7 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.063%, top 0.164%, sum 0.227% (`scripts/ir_sum.py`) | sign-off of runs 6 and 7 |
+| Routing layers | tile Metal1 to Metal4, top up to Metal5 | met at both levels | sign-off of runs 6 and 8 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.063%, top 0.167%, sum 0.230% (`scripts/ir_sum.py`) | sign-off of runs 6 and 8 |
 | Tile flops behind clock gates | at least 85% | 99.9% (851 of 852) | `scripts/gated_share.py`, run 6 |
 | `FIGURE step_cycles` | at most 140 | 118 | bench, workload run |
 | `FIGURE macs_per_cycle` | at least 24 | 24 | bench, workload run |
-| Cells | tile 15,000, top 14,000 of its own (ceiling twice) | tile 11,438 synthesized (10,680 logic); top 13,746 logic | runs 6 and 7 |
+| Cells | tile 15,000, top 14,000 of its own (ceiling twice) | tile 11,438 synthesized (10,680 logic); top 13,746 logic | runs 6 and 8 |
 
-The figures of the tile are from the sign-off run on commit 807c0e0, and those of the top from run 7 with the flow of commit 78628ed (see `runs/run07_top_route.rst`). Figures at placement were taken with ideal clocks.
+The figures of the tile are from the sign-off run on commit 807c0e0, and those of the top from the sign-off run of run 8 with the flow of commit 6019a43 (see `runs/run08_top_eco.rst`). Figures at placement were taken with ideal clocks.
 
 ## Verification
 
@@ -46,11 +48,12 @@ The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not fr
 
 Weaknesses that are known and not yet answered:
 
-- Mutants that survive without failing the bars: the sticky bit of one lane stuck at 1, the lost resets of the tile's first valid flop and of its reset retiming flop (both flushed while the reset is held with the clock running), `prdata` outside completing cycles (left unspecified), and the deferred crossbar write address against a same-cycle APB write to the same history word (not timeable from the ports).
+- Mutants that survive without failing the bars: the sticky bit of one lane stuck at 1, the lost resets of the tile's first valid flop and of its reset retiming flop (both flushed while the reset is held with the clock running), `prdata` outside completing cycles (left unspecified), and the deferred crossbar write address against a same-cycle APB write to the same history word (not timeable from the ports). The top's run 8 also listed two control survivors, `u_seq.xbar_idle` stuck at 1 in the crossbar and one term of `coef_req` in `lisbon_nse`, within the bars.
 - RTL simulation does not model two synchronizers that resolve on different edges, so the cross-reset handshake cases rest on the structure and the crossing check.
-- Flat timing of the routed top misses the stall fan-out to the copies of feeder 0 and broadcast stage 1 by up to 0.375 ns.
-- The tile's setup margin after routing is +0.013 ns.
-- The scan shift simulation has run on placed databases only at the top.
+- The margins are thin: the skew across the hierarchy is 0.685 ns against 0.7 ns, the tile's setup margin after routing is +0.013 ns and the top's +0.058 ns.
+- The ECO rounds of run 8 were run by hand, the later ones restarted from saved round databases; `make` runs them in one session, and that rebuild has not been run.
+- The route stage's own extracted report (`7_3_route`) still reads its SPEF under a slash divider and so misses parasitics on about 2,000 nets; the ECO stage's first report replaces it.
+- The tile's abstract has no antenna figures, so the antenna check does not see the tiles' inputs; diodes stand beside each of them.
 
 ## Building
 
@@ -58,9 +61,11 @@ The tools that the project needs are on the machine: OpenROAD-flow-scripts (synt
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the testbench and mutants at both levels, the tile flow through placement, the early sign-off runs and the floorplan check |
+| `make ci` | the test command: model tests, the testbench, mutants and coverage at both levels, the tile flow through placement, the early sign-off runs and the floorplan check |
 | `make model` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make tile-place`, `make top-place` | the flow of a level up to placement, stage by stage |
+| `make top-eco` | the ECO rounds on the routed top (`flow/lisbon_nse/eco.tcl`) |
+| `make top-views`, `make handoff` | the top's LEF and Liberty, and the hand-off set of both levels under `build/handoff` with a manifest |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
 
 `build/` receives every result. A stage is redone when the content of its inputs changes.
