@@ -93,17 +93,50 @@ proc destroy_changed_wires {before} {
 }
 
 # -----------------------------------------------------------------------------
+# SRAM output registers
+# -----------------------------------------------------------------------------
+# The placer left a few DOUT capture flops nearly 300 um from their pins,
+# and their wires went over the pins' 64 fF load limit. The flops of every
+# SRAM output with more than a share of that limit move to the pin's x in
+# their own rows, and legalization places them nearby.
+proc net_load_pf {net} {
+  return [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+}
+
+proc pull_sram_loads {share limit_pf} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::sram_masters} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set load [net_load_pf [get_nets -of_objects [sta_pin $iterm]]]
+      if {$load <= $share * $limit_pf} continue
+      lassign [iterm_xy $iterm] pin_x pin_y
+      foreach other [[$iterm getNet] getITerms] {
+        if {$other eq $iterm || [cell_kind [$other getInst]] ne "register"} continue
+        set flop [$other getInst]
+        lassign [$flop getLocation] x y
+        $flop setLocation $pin_x $y
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 89 "$moved SRAM output registers moved to their pins"
+}
+
+# -----------------------------------------------------------------------------
 # Rounds
 # -----------------------------------------------------------------------------
 # Each round times the database on its extracted wires. Nets that a round
 # makes or changes have no parasitics until the next extraction, so repair
 # sees them short, and each later round corrects what the one before got
-# wrong. The last round only resizes for setup, so that it makes no new net,
-# and the nets of its hold buffers are short. Extracted parasitics and estimates cannot be mixed in one session
+# wrong. The last two rounds only resize for setup, so that they make no
+# new net, and the nets of their hold and slew buffers are short. Extracted parasitics and estimates cannot be mixed in one session
 # (EST-0104), and incremental global routing crashed on nets that repair
 # had destroyed, so every net gets new guides and the router keeps the wires
 # that are left.
-set last_round 4
+set last_round 7
 for {set round $first_round} {$round <= $last_round} {incr round} {
   extract_current round_$round
   report_stage $report_dir 9_${round}_0_input
@@ -123,8 +156,13 @@ for {set round $first_round} {$round <= $last_round} {incr round} {
   # antenna rounds. Wires are split at 1,400 um, about the buffer distance
   # that repair reports as best here, since 500 um added 1,600 buffers and
   # global routing then overflowed.
+  # test_mode is constant in both modes, so case analysis hides its tree
+  # from repair, while sign-off still judges the tree's slew.
+  pull_sram_loads 0.85 0.064
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 1400
-  if {$round < $last_round} {
+  set_case_analysis 0 [get_ports test_mode]
+  if {$round < 4} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
   } else {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning
