@@ -15,6 +15,7 @@ Run    Level       Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC  
 6      nse_tile    sign-off        +0.013     0.00       +0.074  0         0      164,269      run06_tile_signoff.rst
 7      lisbon_nse  sign-off        -1.078     -151       -0.069  0         0      2,805,327    run07_top_route.rst
 8      lisbon_nse  sign-off        +0.058     0.00       +0.053  0         0      2,815,759    run08_top_eco.rst
+9      lisbon_nse  sign-off        +0.057     0.00       +0.047  0         0      2,816,647    run08_top_eco.rst
 =====  ==========  ==============  =========  =========  ======  ========  =====  ===========  =================================
 
 Area is the cell area of the tile, and at the top the cell and macro area over the core, as the placer reports it.

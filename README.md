@@ -8,13 +8,15 @@ The picture shows the routed top of run 8: the six tiles (white) in the middle r
 
 ## Status
 
-The design is not signed off.
+The design is not signed off yet.
 
-The solver tile `nse_tile` is signed off: `signoff run signoff/nse_tile.toml` gave `SIGNOFF PASS nse_tile: 28 passed` (run 6, repeated on commit 807c0e0 with the finished testbench). The top `lisbon_nse` was repaired on its routed database by the ECO rounds of run 8, and its whole sign-off run (`signoff run signoff/lisbon_nse.toml --record`, flow of commit 6019a43) left two open items, both in `signoff/pending`: three pins over the slew limit at the slow corner (worst 2.806 ns against 2.507) and two SRAM outputs over their 64 fF pin limit (67.6 fF). Setup (+0.058 ns), hold (+0.053 ns), clock slew, antennas, crossings, DRC, LVS, equivalence, IR drop and power passed. That run printed `SIGNOFF FAIL`, because the rows of the items it closed were still in the pending file; they have been removed since. The project's own checks passed on that layout: flat timing of the stall and broadcast paths, the skew across the hierarchy, the scan shift of all 16 chains, the four-state check, the floorplan check and the summed IR drop.
+The solver tile `nse_tile` is signed off: `signoff run signoff/nse_tile.toml` gave `SIGNOFF PASS nse_tile: 28 passed` (run 6, repeated on commit 807c0e0 with the finished testbench).
 
-RTL freeze is declared: the RTL and the testbench are frozen as of commit 2d74060, from which they have not changed. Runs 7 and 8 called for no RTL change, since the request path of run 7 was a flow fault. The laid-out outline is a die of 3,981.12 x 994.14 um with a core of 3,980.16 x 986.58 um. Later RTL changes need a reason from a report, a review or a failing test.
+The top `lisbon_nse` was repaired on its routed database by the ECO rounds of runs 8 and 9 (`flow/lisbon_nse/eco.tcl`, commit 8ebc7be). In run 9's whole sign-off run every check passed (30 passed), and the verdict was still `SIGNOFF FAIL`, because the two electrical rows that run 8 had left in `signoff/pending` had nothing left under them. Those rows are removed, so the pending list is empty. A whole run with the empty list and `--record` was started on the same layout and had not ended when this README was written. The top is therefore not yet signed off by a `SIGNOFF PASS` line. Run 9 passed setup (+0.057 ns), hold (+0.047 ns), clock slew (88 ps), antennas, crossings, slew, capacitance, DRC, LVS, equivalence, IR drop and power. The project's own checks passed on run 9's layout: flat timing of the stall and broadcast paths (66 groups), the skew across the hierarchy (0.671 ns), the scan shift of all 16 chains and the floorplan check, and on run 8's layout the four-state check and the summed IR drop.
 
-Closed: specification and interface (`doc/`), reference model and bench cases, every RTL unit at full size (`LANES` = 4), the self-checking testbench of twelve runs (all pass at both levels, with coverage and mutant bars met), constraints of both modes at both levels, the tile from synthesis to GDS and its views, the top through routing, ECO, GDS and its views, and RTL freeze. Open: the two electrical items above, the surviving mutants listed under Verification, and a rebuild of the top by `make` in one session (the ECO rounds of run 8 were run by hand with the committed scripts, see `runs/run08_top_eco.rst`).
+RTL freeze is declared: the RTL and the testbench are frozen as of commit 2d74060, from which they have not changed. Runs 7 to 9 called for no RTL change, since the request path of run 7 was a flow fault. The laid-out outline is a die of 3,981.12 x 994.14 um with a core of 3,980.16 x 986.58 um. Later RTL changes need a reason from a report, a review or a failing test.
+
+Closed: specification and interface (`doc/`), reference model and bench cases, every RTL unit at full size (`LANES` = 4), the self-checking testbench of twelve runs (all pass at both levels, with coverage and mutant bars met), constraints of both modes at both levels, the tile from synthesis to GDS and its views, the top through routing, ECO, GDS and its views, and RTL freeze. Open: the top's confirming sign-off run with an empty pending list, the surviving mutants listed under Verification, and a rebuild of the top by `make` in one session (the ECO rounds of runs 8 and 9 were run by hand with the committed scripts, see `runs/run08_top_eco.rst`).
 
 ## Targets and results
 
@@ -22,25 +24,25 @@ The table below holds each target of the hand-off sheet against the measured res
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.013 ns; top +0.058 ns | sign-off of runs 6 and 8 |
-| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.074 ns in both modes; top +0.053 ns (`func`), +0.057 ns (`shift`) | sign-off of runs 6 and 8 |
+| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.013 ns; top +0.057 ns | sign-off of runs 6 and 9 |
+| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.074 ns in both modes; top +0.047 ns (`func`), +0.057 ns (`shift`) | sign-off of runs 6 and 9 |
 | `pclk` | 20 ns, asynchronous | met, with the request and response bounds of one `clk` period | sign-off of run 8 |
 | Scan shift | 25 MHz | met in mode `shift` at both levels (top setup +25.1 ns) | sign-off of runs 6 and 8 |
 | Setup and hold uncertainty | 0.21 ns, 0.05 ns | in every SDC, held by the check `sdc` | sign-off of run 6 |
-| Skew within `clk`, across the hierarchy | 0.7 ns | 0.685 ns slow, 0.405 ns fast, over 9,194 registers (1.305 ns in run 7) | `scripts/flat_timing.tcl` on the sign-off layout of run 8 |
-| Port budgets | as locked | tile met; top met, port skew 0.125 ns | sign-off of runs 6 and 8 |
+| Skew within `clk`, across the hierarchy | 0.7 ns | 0.671 ns slow, 0.427 ns fast, over 9,194 registers (1.305 ns in run 7) | `scripts/flat_timing.tcl` on the sign-off layout of run 9 |
+| Port budgets | as locked | tile met; top met, port skew 0.135 ns | sign-off of runs 6 and 9 |
 | Outline | 4:1 | 3,981 x 994 um (4.004:1) | run 5 |
 | Tile utilization at start | 58% | 57.8% | run 4 |
 | Channels between tiles | at most 25 um | 24.96 um | floorplan check, run 5 |
 | Pin edges | as specified | held by `scripts/check_floorplan.tcl` | run 5 |
 | Routing layers | tile Metal1 to Metal4, top up to Metal5 | met at both levels | sign-off of runs 6 and 8 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.063%, top 0.167%, sum 0.230% (`scripts/ir_sum.py`) | sign-off of runs 6 and 8 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.063%, top 0.162% in run 9 (0.167% in run 8, summed to 0.230% by `scripts/ir_sum.py`) | sign-off of runs 6, 8 and 9 |
 | Tile flops behind clock gates | at least 85% | 99.9% (851 of 852) | `scripts/gated_share.py`, run 6 |
 | `FIGURE step_cycles` | at most 140 | 118 | bench, workload run |
 | `FIGURE macs_per_cycle` | at least 24 | 24 | bench, workload run |
 | Cells | tile 15,000, top 14,000 of its own (ceiling twice) | tile 11,438 synthesized (10,680 logic); top 13,746 logic | runs 6 and 8 |
 
-The figures of the tile are from the sign-off run on commit 807c0e0, and those of the top from the sign-off run of run 8 with the flow of commit 6019a43 (see `runs/run08_top_eco.rst`). Figures at placement were taken with ideal clocks.
+The figures of the tile are from the sign-off run on commit 807c0e0, and those of the top from the sign-off run of run 9 with the flow of commit 8ebc7be (see `runs/run08_top_eco.rst`). Figures at placement were taken with ideal clocks.
 
 ## Verification
 
@@ -50,8 +52,8 @@ Weaknesses that are known and not yet answered:
 
 - Mutants that survive without failing the bars: the sticky bit of one lane stuck at 1, the lost resets of the tile's first valid flop and of its reset retiming flop (both flushed while the reset is held with the clock running), `prdata` outside completing cycles (left unspecified), and the deferred crossbar write address against a same-cycle APB write to the same history word (not timeable from the ports). The top's run 8 also listed two control survivors, `u_seq.xbar_idle` stuck at 1 in the crossbar and one term of `coef_req` in `lisbon_nse`, within the bars.
 - RTL simulation does not model two synchronizers that resolve on different edges, so the cross-reset handshake cases rest on the structure and the crossing check.
-- The margins are thin: the skew across the hierarchy is 0.685 ns against 0.7 ns, the tile's setup margin after routing is +0.013 ns and the top's +0.058 ns.
-- The ECO rounds of run 8 were run by hand, the later ones restarted from saved round databases; `make` runs them in one session, and that rebuild has not been run.
+- The margins are thin: the skew across the hierarchy is 0.671 ns against 0.7 ns, the tile's setup margin after routing is +0.013 ns and the top's +0.057 ns.
+- The ECO rounds of runs 8 and 9 were run by hand, the later ones restarted from saved round databases; `make` runs all seven in one session, and that rebuild has not been run.
 - The route stage's own extracted report (`7_3_route`) still reads its SPEF under a slash divider and so misses parasitics on about 2,000 nets; the ECO stage's first report replaces it.
 - The tile's abstract has no antenna figures, so the antenna check does not see the tiles' inputs; diodes stand beside each of them.
 
