@@ -43,7 +43,7 @@ IR drop, worst rail                        0.164%                       0.167%
 
 The project's own checks ran on the sign-off layout. ``scripts/flat_timing.tcl`` passed all 66 stall and broadcast groups, where run 7 had missed two stall copies by up to 0.375 ns, and its new skew measurement gave 0.685 ns at slow and 0.405 ns at fast over 9,194 registers. On run 7's layout the same measurement gave 1.305 ns and failed, as it should. The scan shift simulation passed all 16 chains on the final netlist, the four-state check passed, the floorplan check passed 18 items, and the summed IR drop is 0.230%. The flat timing script had first read the sign-off SPEF under a bar divider, like the flow, but the netlists it reads are Verilog, whose escaped names match that SPEF only under the default divider, and 14,263 drivers went unannotated; the script keeps the default divider.
 
-Run 9 continued on that database with rounds 5 to 7 (commit 8ebc7be). The three slew pins of run 8 sat on the ``test_mode`` tree, which case analysis hid from repair, so that port is left free during ``repair_design``. The two SRAM outputs over their load limit drove capture flops nearly 300 um away, so every flop on an SRAM output whose net is over 85% of the 64 fF limit moves to the pin's x (23 flops in round 6). That move spread the clock arrivals to 0.78 ns, and round 7 balanced them again. Rounds 4 to 7 resize only for setup. The whole sign-off run of run 9 passed every check (30 passed) and printed ``SIGNOFF FAIL`` only because the two electrical rows were still in the pending list with nothing under them. With the rows removed, a confirming run with ``--record`` was started on the same layout. On run 9's layout flat timing passed all 66 groups with a skew of 0.671 ns at slow and 0.427 ns at fast, the scan shift passed all 16 chains and the floorplan check passed.
+Run 9 continued on that database with rounds 5 to 7 (commit 8ebc7be). The three slew pins of run 8 sat on the ``test_mode`` tree, which case analysis hid from repair, so that port is left free during ``repair_design``. The two SRAM outputs over their load limit drove capture flops nearly 300 um away, so every flop on an SRAM output whose net is over 85% of the 64 fF limit moves to the pin's x (23 flops in round 6). That move spread the clock arrivals to 0.78 ns, and round 7 balanced them again. Rounds 4 to 7 resize only for setup. The whole sign-off run of run 9 passed every check (30 passed) and printed ``SIGNOFF FAIL`` only because the two electrical rows were still in the pending list with nothing under them. With the rows removed, a second whole run with ``--record`` on the same layout gave ``SIGNOFF PASS lisbon_nse: 30 passed``. On run 9's layout flat timing passed all 66 groups with a skew of 0.671 ns at slow and 0.427 ns at fast, the scan shift passed all 16 chains and the floorplan check passed.
 
 Not done: the hand-off set was not rebuilt by ``make handoff`` from this layout, and the top views were written by hand with the committed script.
 
