@@ -146,17 +146,22 @@ $(TILE)/final/final.gds: $(TILE)/final/final.odb $(call hashes,flow/stream.py)
 	  > $(TILE)/logs/stream.log 2>&1
 	@test -f $@
 
-# Hand-off views of the routed tile, each corner in its own session
+# Hand-off views of the routed tile, each corner in its own session. The
+# abstract gets the antenna figures of the cells on each pin's net, so that
+# the top's router sees the gates and drivers behind the tile's pins.
 TILE_ROUTED_VIEWS := $(TILE)/views/nse_tile.lef \
                      $(foreach corner,slow typ fast,$(TILE)/views/nse_tile_$(corner).lib)
 
-$(TILE_ROUTED_VIEWS) &: $(TILE)/final/final.odb $(call hashes,flow/nse_tile/views.tcl $(TILE_SET))
+$(TILE_ROUTED_VIEWS) &: $(TILE)/final/final.odb $(call hashes,flow/nse_tile/views.tcl flow/antenna_lef.tcl $(TILE_SET))
 	@mkdir -p $(TILE)/views $(TILE)/logs
 	rm -f $(TILE_ROUTED_VIEWS)
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init flow/nse_tile/views.tcl \
 	    > $(TILE)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
+	ANTENNA_DB=$(TILE)/final/final.odb ANTENNA_ABSTRACT=$(TILE)/views/nse_tile_abstract.lef \
+	  ANTENNA_LEFS="$(KIT)/lef/sg13g2_stdcell.lef" ANTENNA_OUT=$(TILE)/views/nse_tile.lef \
+	  $(OPENROAD) -exit -no_init flow/antenna_lef.tcl > $(TILE)/logs/views_antenna.log 2>&1
 	@for view in $(TILE_ROUTED_VIEWS); do test -f $$view || exit 1; done
 
 $(TILE)/images/final.png: $(TILE)/final/final.odb
@@ -217,7 +222,7 @@ $(TOP)/place.odb: $(TOP)/pdn.odb $(call hashes,flow/lisbon_nse/place.tcl $(SCAN_
 # Clock tree, routing and the final layout, on the routed tile's views. The
 # clock tree stage takes the tile master from them in place of the abstract
 # that the floorplan read.
-TOP_CLOSE := $(call hashes,flow/corners.tcl flow/lisbon_nse/clock.tcl) $(TOP_SET) $(TILE_ROUTED_VIEWS)
+TOP_CLOSE := $(call hashes,flow/corners.tcl flow/lisbon_nse/clock.tcl flow/lisbon_nse/balance.tcl) $(TOP_SET) $(TILE_ROUTED_VIEWS)
 
 $(TOP)/cts.odb: $(TOP)/place.odb $(call hashes,flow/lisbon_nse/cts.tcl) $(TOP_CLOSE)
 	$(call openroad_stage,lisbon_nse,cts)
@@ -230,7 +235,8 @@ $(TOP)/route.odb: $(TOP)/groute.odb $(call hashes,flow/lisbon_nse/route.tcl) $(T
 
 # Repair on extracted wires and the clock balance across the hierarchy, as an
 # ECO on the routed database
-$(TOP)/eco.odb: $(TOP)/route.odb $(call hashes,flow/lisbon_nse/eco.tcl flow/lisbon_nse/balance.tcl flow/extract.tcl) $(TOP_CLOSE)
+$(TOP)/eco.odb: $(TOP)/route.odb $(call hashes,flow/lisbon_nse/eco.tcl flow/lisbon_nse/balance.tcl flow/extract.tcl \
+                                    flow/lisbon_nse/mode_timing.tcl constraints/lisbon_nse_shift.sdc) $(TOP_CLOSE)
 	$(call openroad_stage,lisbon_nse,eco)
 
 $(TOP)/final/final.odb: $(TOP)/eco.odb $(call hashes,flow/lisbon_nse/final.tcl) $(TOP_CLOSE)

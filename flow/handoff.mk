@@ -68,13 +68,6 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(2)/final/final.odb
 	@mkdir -p $$(@D)
 	cp $(2)/final/$(1)_$$*.spef $$@
 
-# Abstract with antenna figures; the views' own abstract stays as it is,
-# because the top's flow reads it
-$(HANDOFF)/$(1)/$(1).lef: $(2)/views/$(1).lef $(2)/final/final.odb $(call hashes,scripts/handoff/antenna_lef.tcl)
-	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
-	ANTENNA_DB=$(2)/final/final.odb ANTENNA_ABSTRACT=$(2)/views/$(1).lef ANTENNA_OUT=$$@ \
-	  ANTENNA_LEFS="$(ANTENNA_LEFS) $$(filter $(HANDOFF)/nse_tile/nse_tile.lef,$$^)" \
-	  $(HANDOFF_TCL) scripts/handoff/antenna_lef.tcl > $(HANDOFF_WORK)/logs/$(1)_lef.log 2>&1
 
 # Logical netlist without fill and antenna cells, physical netlist with them
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(2)/final/final.odb $(call hashes,scripts/handoff/netlists.tcl)
@@ -107,9 +100,18 @@ endef
 $(eval $(call handoff_level,nse_tile,$(TILE)))
 $(eval $(call handoff_level,lisbon_nse,$(TOP)))
 
-# The top's antenna figures take the tile's pins from the tile's hand-off
-# abstract, since the views' own has none
-$(HANDOFF)/lisbon_nse/lisbon_nse.lef: $(HANDOFF)/nse_tile/nse_tile.lef
+# Abstracts with antenna figures. The tile's views already carry them, and
+# the top's take the tile's pins from that abstract.
+$(HANDOFF)/nse_tile/nse_tile.lef: $(TILE)/views/nse_tile.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lisbon_nse/lisbon_nse.lef: $(TOP)/views/lisbon_nse.lef $(TOP)/final/final.odb $(TILE)/views/nse_tile.lef \
+                                      $(call hashes,flow/antenna_lef.tcl)
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	ANTENNA_DB=$(TOP)/final/final.odb ANTENNA_ABSTRACT=$(TOP)/views/lisbon_nse.lef ANTENNA_OUT=$@ \
+	  ANTENNA_LEFS="$(ANTENNA_LEFS) $(TILE)/views/nse_tile.lef" \
+	  $(HANDOFF_TCL) flow/antenna_lef.tcl > $(HANDOFF_WORK)/logs/lisbon_nse_lef.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Workload power

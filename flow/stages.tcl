@@ -82,8 +82,10 @@ proc fill_and_route {route_args} {
 }
 
 # Diodes need free sites, so the fill comes out around each repair. Every
-# round reopens the router's first passes, so the loop is short.
-proc antenna_rounds {report_path route_args rounds} {
+# round reopens the router's first passes, so the loop is short. A command
+# given as before_route runs ahead of each round's detailed route, with the
+# round's number.
+proc antenna_rounds {report_path route_args rounds {before_route ""}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set nets [check_antennas -report_file $report_path]
     utl::info FLW 94 "antenna round $round: $nets nets"
@@ -92,6 +94,9 @@ proc antenna_rounds {report_path route_args rounds} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
     filler_placement $::fill_cells
     global_connect
+    if {$before_route ne ""} {
+      {*}$before_route $round
+    }
     detailed_route {*}$route_args
   }
 }
@@ -110,6 +115,51 @@ proc count_route_markers {drc_report count_report antenna_nets} {
   close $count
   utl::info FLW 95 "detailed route markers $markers, antenna nets $antenna_nets"
   return $markers
+}
+
+# -----------------------------------------------------------------------------
+# Cells that drive nothing
+# -----------------------------------------------------------------------------
+# A cell serves the design when one of its outputs reaches a port or an
+# input pin. Tie, fill, tap, decap and antenna cells are counted apart.
+proc idle_cells {report_path} {
+  set block [ord::get_db_block]
+  set idle {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match CORE_* [$master getType]] && [$master getType] ne "CORE"} continue
+    if {[regexp {^sg13g2_(tie|fill|decap|antenna)} [$master getName]]} continue
+    set outputs 0
+    set serving 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+        set serving 1
+        break
+      }
+    }
+    if {$outputs && !$serving} {
+      lappend idle "[$inst getName] [$master getName]"
+    }
+  }
+  set report [open $report_path w]
+  puts $report "cells whose outputs drive nothing: [llength $idle]"
+  foreach line $idle {
+    puts $report "  $line"
+  }
+  close $report
+  return [llength $idle]
+}
+
+proc check_idle_cells {report_path} {
+  set count [idle_cells $report_path]
+  if {$count} {
+    utl::error FLW 96 "$count cells drive nothing (see $report_path)"
+  }
+  utl::info FLW 96 "no cell drives nothing"
 }
 
 # -----------------------------------------------------------------------------

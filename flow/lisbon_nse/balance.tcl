@@ -330,7 +330,8 @@ proc balance_clock {window step corner prefix report} {
         for {set other 0} {$other < $count} {incr other} {
           set candidate [lindex $groups $other]
           set net [dict get $candidate net]
-          if {[dict get $candidate site] || [dict get $candidate gated] || [sink_count $net] >= 8} continue
+          if {[dict get $candidate site] || [dict get $candidate gated] || [llength [dict get $candidate tiles]]} continue
+          if {[sink_count $net] >= 8} continue
           set driver ""
           foreach pin [$net getITerms] {
             if {[$pin isOutputSignal]} {
@@ -370,7 +371,132 @@ proc balance_clock {window step corner prefix report} {
   puts $file [format "planned register mean %.3f ns; %d buffers added, %d site delay buffers removed" $mean $added $removed]
   close $file
   utl::info FLW 92 "clock balance: $added buffers added, $removed removed"
-  return [expr {$added + $removed}]
+  return [expr {$added + $removed + [remove_dangling_clock_buffers]}]
+}
+
+# -----------------------------------------------------------------------------
+# Dangling clock buffers
+# -----------------------------------------------------------------------------
+# A balance that moves a buffer to another net can leave the string that
+# fed it driving nothing, and the detailed router stops on such an output
+# pin (DRT-0222). These buffers go, back along their strings, after every
+# balance and every move of late leaves.
+proc remove_dangling_clock_buffers {} {
+  set block   [ord::get_db_block]
+  set removed 0
+  set found   1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+  utl::info FLW 86 "$removed clock buffers that drove nothing removed"
+  return $removed
+}
+
+# -----------------------------------------------------------------------------
+# Late leaves
+# -----------------------------------------------------------------------------
+# The tree builder hangs a few leaf buffers at the ends of the wings on
+# branches that cross half a wing, and their registers come up to 0.6 ns
+# after the mean. Every ungated leaf whose registers end more than a limit
+# after the mean moves its buffer to the ungated tree net nearby whose
+# arrival, with the buffer and its wire, brings the registers closest to
+# the mean, and delay buffers make up what is left. The moves are planned
+# on the arrivals before any edit.
+proc tree_buffer_nets {} {
+  set found {}
+  set pending [list [[ord::get_db_block] findNet clk]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[cell_kind $inst] ne "buffer"} continue
+      set output [[clock_iterm $inst X] getNet]
+      if {$output eq "NULL"} continue
+      lappend pending $output
+      if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]] && ![string match *site_clock* [$output getName]]} {
+        lappend found $output
+      }
+    }
+  }
+  return $found
+}
+
+proc rehang_late_leaves {limit corner report} {
+  set file [open $report w]
+  set mean [register_mean_ns $corner]
+  set nets [tree_buffer_nets]
+  set candidates {}
+  set moves {}
+  foreach net $nets {
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[cell_kind [$iterm getInst]] eq "register" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    set time [arrival_ns $driver $corner]
+    set room($net) [expr {8 - [sink_count $net]}]
+    lappend candidates [concat [iterm_xy $driver] [list $time $net]]
+    if {![llength $registers]} continue
+    set times [lmap iterm $registers { arrival_ns $iterm $corner }]
+    set high [tcl::mathfunc::max {*}$times]
+    if {$high <= $mean + $limit} continue
+    set middle [expr {([tcl::mathfunc::min {*}$times] + $high) / 2}]
+    set input [clock_iterm [$driver getInst] A]
+    lappend moves [list $input [expr {[arrival_ns $input $corner] - ($middle - $mean)}] $high $net]
+  }
+
+  set moved 0
+  set added 0
+  foreach move $moves {
+    lassign $move input target high own
+    lassign [iterm_xy $input] x y
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate driver_x driver_y time net
+      if {$net eq $own || $net eq [$input getNet] || $room($net) < 1} continue
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+      if {$distance > 400} continue
+      set estimate [expr {$time + $distance * 0.0005}]
+      if {$estimate > $target + 0.05} continue
+      if {$best eq "" || $estimate > [lindex $best 0]} {
+        set best [list $estimate $net]
+      }
+    }
+    if {$best eq ""} {
+      puts $file [format "%-40s registers to %.3f ns, no net nearby" [$own getName] $high]
+      continue
+    }
+    lassign $best estimate net
+    $input disconnect
+    $input connect $net
+    incr room($net) -1
+    set stages [stages_for [expr {$target - $estimate}]]
+    delay_string $input late_[$own getName] $stages
+    incr moved
+    incr added $stages
+    puts $file [format "%-40s registers to %.3f ns, moved to %s (%.3f ns for %.3f), %d delay stages" \
+      [$own getName] $high [$net getName] $estimate $target $stages]
+  }
+  puts $file "register mean $mean ns; $moved leaves moved, $added delay buffers added"
+  close $file
+  utl::info FLW 68 "late leaves: $moved moved, $added delay buffers added"
+  remove_dangling_clock_buffers
 }
 
 # -----------------------------------------------------------------------------

@@ -4,6 +4,45 @@
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+# The trunk leaves the clk port for a split point in each channel at the hub
+# and runs along the channel to one tap beside each tile's clock pin, three
+# trunk stages from its split point. Clock nets above the leaves route on
+# Metal4 and Metal5, the trunk's at twice the width and spacing.
+set trunk_cell        sg13g2_buf_16
+set trunk_tap_offset  20.0
+set trunk_ndr         clock_trunk
+set trunk_ndr_layers  Metal4:Metal5
+set clock_layers      Metal4-Metal5
+set clock_buffer_step 300
+set delay_cell        sg13g2_buf_2
+set tile_pin_cell     sg13g2_buf_8
+set delay_step        0.10
+set clock_window      0.45
+set clock_late_limit  0.20
+set site_reach        150.0
+
+# -----------------------------------------------------------------------------
+# Trunk wires
+# -----------------------------------------------------------------------------
+# The detailed router reworks the trunk's double-spacing wires badly once
+# other nets change around them: in run 12 it left six trunk nets open
+# (DRT-0206) or ran on one worker for hours. Routed afresh from their
+# guides, as in the route stage, they came out clean, so every detailed
+# route after the route stage's first one takes the trunk's wires away.
+proc clear_trunk_wires {args} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $::trunk_ndr || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  utl::info FLW 69 "$count trunk nets routed afresh"
+}
+
+# -----------------------------------------------------------------------------
 # Sinks
 # -----------------------------------------------------------------------------
 proc clock_iterm {inst name} {
@@ -56,6 +95,29 @@ proc site_clock_pins {index} {
   return $found
 }
 
+# Clock pins in clusters of pins within a distance in um of the cluster's
+# first pin
+proc pin_clusters {iterms reach} {
+  set reach [ord::microns_to_dbu $reach]
+  set clusters {}
+  while {[llength $iterms]} {
+    lassign [iterm_xy [lindex $iterms 0]] seed_x seed_y
+    set cluster {}
+    set rest {}
+    foreach iterm $iterms {
+      lassign [iterm_xy $iterm] x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        lappend cluster $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend clusters $cluster
+    set iterms $rest
+  }
+  return $clusters
+}
+
 proc iterm_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -96,6 +158,43 @@ proc sink_count {net} {
     }
   }
   return $count
+}
+
+# -----------------------------------------------------------------------------
+# Trunk
+# -----------------------------------------------------------------------------
+# A trunk buffer at a point in um, driving a net of its own
+proc trunk_stage {name input x y} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  add_clock_buffer $::trunk_cell ${name}_buffer $input $net [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  lappend ::trunk_nets $net
+  return $net
+}
+
+# A string of delay buffers ahead of one clock pin, placed at the pin. The
+# buffer next to the pin can be of another cell.
+proc delay_string {iterm name stages {pin_cell ""}} {
+  set block [ord::get_db_block]
+  lassign [iterm_xy $iterm] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set feed [$iterm getNet]
+    set net  [odb::dbNet_create $block ${name}_$stage]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    set cell $::delay_cell
+    if {$stage == 0 && $pin_cell ne ""} {
+      set cell $pin_cell
+    }
+    add_clock_buffer $cell ${name}_buffer_$stage $feed $net $x $y
+    set iterm [clock_iterm [$block findInst ${name}_buffer_$stage] A]
+  }
+  return $iterm
+}
+
+proc stages_for {delay} {
+  expr {max(0, int(round($delay / $::delay_step)))}
 }
 
 # -----------------------------------------------------------------------------

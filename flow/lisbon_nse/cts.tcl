@@ -6,11 +6,14 @@ source flow/setup.tcl
 source flow/corners.tcl
 source flow/lisbon_nse/settings.tcl
 source flow/lisbon_nse/clock.tcl
+source flow/lisbon_nse/balance.tcl
 
 read_views [concat [sram_lefs] [list $tile_dir/nse_tile.lef]]
 read_corners {slow fast} 1
 foreach corner {slow fast} {
   read_liberty -corner $corner $tile_dir/nse_tile_$corner.lib
+  set tile_min_insertion($corner) [tile_insertion $tile_dir/nse_tile_$corner.lib min]
+  set tile_max_insertion($corner) [tile_insertion $tile_dir/nse_tile_$corner.lib max]
 }
 
 # The placed database still holds the tile's abstract from the floorplan.
@@ -28,7 +31,9 @@ global_connect
 read_constraints $func_sdc
 
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_fitted_layer_rc {slow fast}
+set_wire_rc -clock -layers [split [string map {- " "} $clock_layers]]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # -----------------------------------------------------------------------------
@@ -53,9 +58,9 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Sinks kept off the tree
 # -----------------------------------------------------------------------------
-# The tree builder puts the SRAMs on the tiles' macro tree, which clocks them
-# early by the tiles' insertion delay. Their clock pins are hung on the
-# register tree once it is built.
+# The tree builder would put the SRAMs on its macro tree with the clock
+# gates. Their clock pins are hung on the built tree with a lead of their
+# own.
 set clk_net  [$block findNet clk]
 set sram_pins [sram_clock_pins]
 foreach pins $sram_pins {
@@ -64,19 +69,42 @@ foreach pins $sram_pins {
   }
 }
 
-# Each site's stall and readout registers get a net of their own, which the
-# tree builder buffers like a gated branch. Its driver moves to the tile's
-# branch afterwards.
+# The tiles' clock pins hang on the trunk, which is built after the tree
+set tile_pins {}
+for {set index 0} {$index < 6} {incr index} {
+  set pin [tile_clock_pin $index]
+  $pin disconnect
+  lappend tile_pins $pin
+}
+
+# Each site's stall and readout registers get nets of their own, which the
+# tree builder buffers like gated branches. Their drivers move to the
+# tile's branch afterwards. The placer leaves some of these registers in
+# the other channel or several hundred um along it. Each cluster of them
+# gets a net and a buffer of its own, so that no site net crosses the tile
+# row. A cluster away from the tile's clock pin that holds no stall copy
+# stays on the register tree, since a branch from the tap would cost it a
+# long string and save it nothing.
 set site_buffers {}
 for {set index 0} {$index < 6} {incr index} {
-  set pins [site_clock_pins $index]
-  set net  [odb::dbNet_create $block site_clock_$index]
-  $net setSigType CLOCK
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $net
+  set cluster 0
+  lassign [iterm_xy [tile_clock_pin $index]] pin_x pin_y
+  foreach pins [pin_clusters [site_clock_pins $index] $site_reach] {
+    lassign [centroid $pins] x y
+    set near [expr {abs($x - $pin_x) + abs($y - $pin_y) <= [ord::microns_to_dbu $site_reach]}]
+    set stall [llength [lsearch -all -regexp [lmap iterm $pins { [$iterm getInst] getName }] {/stall\$_DFF}]]
+    if {!$near && !$stall} continue
+    set name site_clock_${index}_$cluster
+    set net  [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set buffer [add_clock_buffer sg13g2_buf_4 site_clock_buffer_${index}_$cluster $clk_net $net $x $y]
+    lappend site_buffers [list $index $cluster $buffer $pins $near]
+    incr cluster
   }
-  lappend site_buffers [add_clock_buffer sg13g2_buf_4 site_clock_buffer_$index $clk_net $net {*}[centroid $pins]]
 }
 global_connect
 detailed_placement
@@ -86,31 +114,201 @@ estimate_parasitics -placement
 # Clock tree
 # -----------------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster
-# holds at most eight sinks. The tiles' clock pins carry their insertion
-# delay in their Liberty views, which the builder balances against the
-# registers.
+# holds at most eight sinks. With the tiles off the tree, the builder's
+# only macro sinks are the clock gates, whose subtrees it balances against
+# the free registers. It adds no dummy loads, which drive nothing.
+# Strong buffers 300 um apart bring the register tree's insertion down to
+# the tiles' own (2.01 against 2.27 ns on placement estimates with
+# sg13g2_buf_2 to sg13g2_buf_8 at 200 um).
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 50 \
-  -macro_clustering_size 2 \
-  -distance_between_buffers 100 \
-  -repair_clock_nets
+  -distance_between_buffers $clock_buffer_step \
+  -repair_clock_nets \
+  -dont_use_dummy_load
 
 global_connect
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+file mkdir $report_dir
+report_register_arrivals $report_dir/5_1_register_tree.rpt
+
+# -----------------------------------------------------------------------------
+# Trunk to the tiles
+# -----------------------------------------------------------------------------
+# The root buffer stands at the clk port and drives the register tree and
+# both split points. Each tile's arm leaves its split point on a buffer of
+# its own, is repeated halfway and ends on the tap beside the tile's clock
+# pin.
+set dbu       [$block getDbUnitsPerMicron]
+set port_box  [[$block findBTerm clk] getBBox]
+set port_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y    [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set west_tile [[lindex $tile_pins 2] getInst]
+set east_tile [[lindex $tile_pins 3] getInst]
+set hub_x     [expr {([[$west_tile getBBox] xMax] + [[$east_tile getBBox] xMin]) / 2.0 / $dbu}]
+
+set trunk_nets {}
+set register_roots [$clk_net getITerms]
+set root_net [trunk_stage clock_root $clk_net $port_x [expr {$port_y + 10.0}]]
+foreach iterm $register_roots {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+
+foreach pin $tile_pins index {0 1 2 3 4 5} {
+  lassign [iterm_xy $pin] x y
+  set box [[$pin getInst] getBBox]
+  set tap_x($index) [expr {double($x) / $dbu}]
+  if {$y > ([$box yMin] + [$box yMax]) / 2} {
+    set side($index)  north
+    set tap_y($index) [expr {double($y) / $dbu + $trunk_tap_offset}]
+  } else {
+    set side($index)  south
+    set tap_y($index) [expr {double($y) / $dbu - $trunk_tap_offset}]
+  }
+  set split_y($side($index)) $tap_y($index)
+}
+foreach channel {north south} {
+  set split($channel) [trunk_stage clock_split_$channel $root_net $hub_x $split_y($channel)]
+}
+foreach pin $tile_pins index {0 1 2 3 4 5} {
+  set arm  [trunk_stage clock_arm_$index $split($side($index)) $hub_x $tap_y($index)]
+  set half [trunk_stage clock_half_$index $arm [expr {($hub_x + $tap_x($index)) / 2}] $tap_y($index)]
+  set tap_net($index) [trunk_stage clock_tap_$index $half $tap_x($index) $tap_y($index)]
+  $pin connect $tap_net($index)
+}
+
+create_ndr -name $trunk_ndr -spacing [list $trunk_ndr_layers *2] -width [list $trunk_ndr_layers *2]
+set ndr [$block findNonDefaultRule $trunk_ndr]
+# The taps' nets reach the site clusters, some of them across the tile row,
+# so they keep the default rule
+foreach net $trunk_nets {
+  if {![string match clock_tap_* [$net getName]]} {
+    $net setNonDefaultRule $ndr
+  }
+}
+global_connect
+detailed_placement
+
+# Every later legalization would move trunk buffers aside for new cells, and
+# each move reroutes a trunk net across the channel in the repair rounds.
+# The buffers stay where they now stand.
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setPlacementStatus FIRM
+    }
+  }
+}
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Tile pins against the registers
+# -----------------------------------------------------------------------------
+# Each tile's pin is set so that the middle of its inner registers'
+# window, by its Liberty clock tree paths, meets the top registers' mean.
+# Where the taps come later than that, the register tree is delayed at its
+# root instead.
+set tile_middle [expr {($tile_min_insertion(slow) + $tile_max_insertion(slow)) / 2}]
+set register_mean [register_mean_ns slow]
+set latest_tile -1e9
+foreach pin $tile_pins {
+  set latest_tile [expr {max($latest_tile, [arrival_ns $pin slow] + $tile_middle)}]
+}
+set root_stages [stages_for [expr {$latest_tile - $register_mean}]]
+utl::info FLW 66 [format "register mean %.3f ns, latest tile middle %.3f ns: %d root delay stages" \
+  $register_mean $latest_tile $root_stages]
+if {$root_stages} {
+  foreach iterm $register_roots {
+    delay_string $iterm register_root_delay_[[$iterm getInst] getName] $root_stages
+  }
+  estimate_parasitics -placement
+  set register_mean [register_mean_ns slow]
+}
+
+# The tile's own insertion holds only for a sharp edge at its pin: behind a
+# weak buffer its inner registers came up to 0.09 ns later than its
+# Liberty view states. The buffer next to the pin is therefore a strong one,
+# and the first pass stops one stage short, since a buffer with the pin and
+# its site clusters to drive takes a little more than the step.
+foreach pin $tile_pins index {0 1 2 3 4 5} {
+  set total 0
+  set anchor $pin
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set stages [stages_for [expr {$register_mean - $tile_middle - [arrival_ns $pin slow]}]]
+    if {$pass == 0 && $stages > 1} {
+      incr stages -1
+    }
+    if {!$stages} break
+    if {$pass == 0} {
+      delay_string $pin tile_delay_${index}_$pass $stages $tile_pin_cell
+      set anchor [clock_iterm [$block findInst tile_delay_${index}_0_buffer_0] A]
+    } else {
+      delay_string $anchor tile_delay_${index}_$pass $stages
+    }
+    estimate_parasitics -placement
+    incr total $stages
+  }
+  utl::info FLW 67 [format "g_tile\[%d\]: %d delay stages, inner middle %.3f ns against %.3f ns" \
+    $index $total [expr {[arrival_ns $pin slow] + $tile_middle}] $register_mean]
+}
+
+# -----------------------------------------------------------------------------
+# Site branches
+# -----------------------------------------------------------------------------
+# A site's stall copy drives its tile's stall pin, and its readout flops take
+# the tile's rd_data, so they hang on the tile's branch. A cluster beside
+# the tile's clock pin hangs on the pin's own net, a far one on the tap.
+# Both are early by the tile's insertion delay, so a string of buffers at
+# each cluster brings its registers back to the registers' mean arrival.
+set target [register_mean_ns slow]
+foreach site $site_buffers {
+  lassign $site index cluster site_buffer pins near
+  set site_input [clock_iterm $site_buffer A]
+  set registers  [registers_behind $pins]
+  lassign [$site_buffer getLocation] x y
+  $site_input disconnect
+  if {$near} {
+    $site_input connect [[tile_clock_pin $index] getNet]
+  } else {
+    $site_input connect $tap_net($index)
+  }
+  estimate_parasitics -placement
+
+  # All but the last of the stages that the gap predicts go in at once
+  set predicted [expr {[stages_for [expr {$target - [mean_arrival_ns $registers slow]}]] - 1}]
+  set stage 0
+  while {$stage < 24 && ($stage < $predicted || [mean_arrival_ns $registers slow] < $target - 0.05)} {
+    set net [odb::dbNet_create $block site_delay_${index}_${cluster}_$stage]
+    $net setSigType CLOCK
+    set feed [$site_input getNet]
+    $site_input disconnect
+    $site_input connect $net
+    add_clock_buffer $delay_cell site_delay_buffer_${index}_${cluster}_$stage $feed $net $x $y
+    incr stage
+    if {$stage >= $predicted} {
+      estimate_parasitics -placement
+    }
+  }
+  utl::info FLW 63 [format "site %d cluster %d: %d registers, %d delay buffers, registers at %.3f ns against %.3f ns" \
+    $index $cluster [llength $registers] $stage [mean_arrival_ns $registers slow] $target]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------
 # The SRAMs' read paths bind, while their inputs have time to spare, so each
 # SRAM is clocked a little ahead of the registers. It gets a buffer of its
-# own, fed from the ungated tree net nearby whose arrival comes closest to
-# that lead.
+# own, fed from the ungated tree net or site string nearby whose arrival
+# comes closest to that lead.
 set sram_lead 0.30
 
 # A clock buffer whose input comes from the clock port through buffers only
@@ -141,7 +339,7 @@ proc ungated_buffer {inst} {
 
 set tree_buffers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]] && [ungated_buffer $inst]} {
+  if {[regexp {^(clkbuf|delaybuf|site_delay_buffer)_} [$inst getName]] && [ungated_buffer $inst]} {
     lappend tree_buffers $inst
   }
 }
@@ -175,36 +373,18 @@ foreach pins $sram_pins {
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Site branches
+# Balance
 # -----------------------------------------------------------------------------
-# A site's stall copy drives its tile's stall pin, and its readout flops take
-# the tile's rd_data, so they hang on the net of the tile's clock pin. That
-# pin is clocked early by the tile's insertion delay, so a string of
-# buffers brings the site registers back to the registers' mean arrival.
-set target [register_mean_ns slow]
-for {set index 0} {$index < 6} {incr index} {
-  set tile_net [[tile_clock_pin $index] getNet]
-  set site_buffer [lindex $site_buffers $index]
-  set site_input  [clock_iterm $site_buffer A]
-  set registers   [registers_behind [site_clock_pins $index]]
-  lassign [$site_buffer getLocation] x y
-  $site_input disconnect
-  $site_input connect $tile_net
-  estimate_parasitics -placement
-  set stage 0
-  while {[mean_arrival_ns $registers slow] < $target - 0.05 && $stage < 24} {
-    set net [odb::dbNet_create $block site_delay_${index}_$stage]
-    $net setSigType CLOCK
-    set feed [$site_input getNet]
-    $site_input disconnect
-    $site_input connect $net
-    add_clock_buffer sg13g2_buf_2 site_delay_buffer_${index}_$stage $feed $net $x $y
-    estimate_parasitics -placement
-    incr stage
-  }
-  utl::info FLW 63 [format "site %d: %d delay buffers, registers at %.3f ns against %.3f ns" \
-    $index $stage [mean_arrival_ns $registers slow] $target]
-}
+# The builder hangs a few leaves at the ends of the wings on long branches
+# and balances gated branches only coarsely. Late leaves move to earlier
+# nets, and groups of registers that start early are delayed into a window,
+# as on the routed top.
+report_register_arrivals $report_dir/5_1_before_balance.rpt
+rehang_late_leaves $clock_late_limit slow $report_dir/5_1_late_leaves.rpt
+global_connect
+detailed_placement
+estimate_parasitics -placement
+balance_clock $clock_window $delay_step slow balance0 $report_dir/5_1_clock_balance_plan.rpt
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -6,12 +6,13 @@
 # the database as it stands, then buffers clock pins over 0.17 ns of slew,
 # balances the clock arrivals, pulls SRAM capture flops to their pins,
 # repairs slew, capacitance, setup and hold, and routes the changed nets
-# again with up to three antenna passes. Rounds 1 to 3 may buffer for
-# setup; from round 4 setup repair only resizes, so that the last rounds
-# make no long new net that repair saw as short. The loop ends before a
-# round when the one before gained nothing, that is, changed no clock pin
-# and improved neither setup nor hold by 5 ps nor cut the slew and
-# capacitance violations, or when nothing is left to repair.
+# and the trunk again with up to three antenna passes. Rounds 1 to 3 may
+# buffer for setup; from round 4 setup repair only resizes, so that the
+# last rounds make no long new net that repair saw as short. The loop ends
+# before a round when the one before gained nothing, that is, changed no
+# clock pin and improved neither setup nor hold by 5 ps in the worse of the
+# two modes nor cut the slew and capacitance violations, or when nothing is
+# left to repair.
 # ECO_FIRST_ROUND resumes from a round's saved database. It is a debugging
 # aid, and the make flow never sets it.
 source flow/setup.tcl
@@ -46,7 +47,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 # Nets that repair makes have no parasitics until the next extraction, so
 # repair takes them as short. Without the weakest buffer, and with long wires
 # split by length, a new net cannot end up on a buffer that cannot drive it.
@@ -70,6 +71,16 @@ proc extract_current {name} {
   foreach corner {slow fast} {
     read_corner_spef $corner ${prefix}_$corner.spef
   }
+}
+
+# -----------------------------------------------------------------------------
+# Detailed route input
+# -----------------------------------------------------------------------------
+# Each detailed route's input is kept, so that a route that stalls can be
+# read, and the trunk is routed afresh.
+proc prepare_route {name args} {
+  write_db $::eco_dir/[join [concat $name $args] _].odb
+  clear_trunk_wires
 }
 
 # -----------------------------------------------------------------------------
@@ -146,12 +157,32 @@ proc pull_sram_loads {share limit_pf} {
 # extraction, so repair sees them short, and each later round corrects what
 # the one before got wrong.
 
-# Figures at a round's input, on extracted wires: setup in ns over both
-# modes at the slow corner, hold at the fast one, and the violation counts
-proc round_figures {} {
+# Figures at a round's input, on extracted wires, for each mode at its own
+# clock as sign-off times it: setup at the slow corner, hold at the fast
+# one, and the violation counts. The shift mode is timed in a session of
+# its own on the round's database.
+proc round_figures {name} {
+  set_case_analysis 0 [get_ports scan_en]
+  set func_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set func_hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
+  unset_case_analysis [get_ports scan_en]
+
+  set prefix $::eco_dir/$name
+  exec env MODE_DB=$prefix.odb MODE_SPEF=$prefix MODE_SDC=$::shift_sdc MODE_OUT=$prefix.shift \
+    openroad -exit -no_init flow/lisbon_nse/mode_timing.tcl > $::build_dir/logs/eco_shift_$name.log 2>@1
+  set file [open $prefix.shift r]
+  set line [gets $file]
+  close $file
+  if {![regexp {^setup (\S+) hold (\S+)$} $line -> shift_setup shift_hold]} {
+    utl::error FLW 98 "shift mode timing of $name gave '$line'"
+  }
   dict create \
-    setup [expr {[sta::worst_slack_cmd max] * 1e9}] \
-    hold  [expr {[sta::worst_slack_cmd min] * 1e9}] \
+    func_setup  $func_setup \
+    func_hold   $func_hold \
+    shift_setup $shift_setup \
+    shift_hold  $shift_hold \
+    setup [expr {min($func_setup, $shift_setup)}] \
+    hold  [expr {min($func_hold, $shift_hold)}] \
     slew  [sta::max_slew_violation_count] \
     cap   [sta::max_capacitance_violation_count]
 }
@@ -176,15 +207,17 @@ proc nothing_left {figures clock_edits} {
 
 set last_round  7
 set rounds_file [open $report_dir/9_rounds.rpt w]
-puts $rounds_file [format "%-6s %10s %10s %6s %6s %12s" round setup_ns hold_ns slew cap clock_edits]
+puts $rounds_file [format "%-6s %10s %10s %10s %10s %6s %6s %12s" round func_setup func_hold \
+  shift_setup shift_hold slew cap clock_edits]
 set previous    ""
 set clock_edits 1
 for {set round $first_round} {$round <= $last_round} {incr round} {
   extract_current round_$round
   report_stage $report_dir 9_${round}_0_input
-  set figures [round_figures]
-  puts $rounds_file [format "%-6s %10.3f %10.3f %6d %6d %12s" "in $round" [dict get $figures setup] \
-    [dict get $figures hold] [dict get $figures slew] [dict get $figures cap] \
+  set figures [round_figures round_$round]
+  puts $rounds_file [format "%-6s %10.3f %10.3f %10.3f %10.3f %6d %6d %12s" "in $round" \
+    [dict get $figures func_setup] [dict get $figures func_hold] [dict get $figures shift_setup] \
+    [dict get $figures shift_hold] [dict get $figures slew] [dict get $figures cap] \
     [expr {$previous eq "" ? "-" : $clock_edits}]]
   flush $rounds_file
   if {$previous ne "" && [nothing_left $figures $clock_edits]} {
@@ -219,11 +252,17 @@ for {set round $first_round} {$round <= $last_round} {incr round} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 1400
   set_case_analysis 0 [get_ports test_mode]
+
+  # Setup is repaired in the functional mode at its own clock, with scan_en
+  # held low as sign-off holds it. Hold repair leaves scan_en free, so that
+  # the shift paths are repaired as well.
+  set_case_analysis 0 [get_ports scan_en]
   if {$round < 4} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
   } else {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning
   }
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05
   remove_rebuffer_chains
   split_wide_nets 8
@@ -243,8 +282,12 @@ for {set round $first_round} {$round <= $last_round} {incr round} {
   set_global_routing_layer_adjustment Metal5 0.10
   global_route -congestion_iterations 100 -congestion_report_file $report_dir/9_${round}_3_congestion.rpt
 
-  fill_and_route $route_args
-  antenna_rounds $report_dir/9_antennas.rpt $route_args 3
+  filler_placement $fill_cells
+  global_connect
+  check_legal
+  prepare_route round_${round}_route
+  detailed_route {*}$route_args
+  antenna_rounds $report_dir/9_antennas.rpt $route_args 3 [list prepare_route round_${round}_antenna]
 }
 close $rounds_file
 

@@ -51,6 +51,8 @@ utl::info FLW 81 "$renamed nets renamed off port names"
 # -----------------------------------------------------------------------------
 # Database, DEF, netlist and parasitics
 # -----------------------------------------------------------------------------
+file mkdir $report_dir
+check_idle_cells $report_dir/8_idle_cells.rpt
 write_final $build_dir/final lisbon_nse
 final_reports $report_dir
 report_clock_balance $report_dir/8_clock_balance.rpt {slow fast}

@@ -1,11 +1,12 @@
 # -----------------------------------------------------------------------------
 # groute.tcl
-# Top level antenna diodes, global routing and repair
+# Top level global routing, repair and antenna diodes
 # -----------------------------------------------------------------------------
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/stages.tcl
 source flow/lisbon_nse/settings.tcl
+source flow/lisbon_nse/clock.tcl
 
 read_views [concat [sram_lefs] [list $tile_dir/nse_tile.lef]]
 read_corners {slow fast} 1
@@ -18,63 +19,23 @@ read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
 
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_fitted_layer_rc {slow fast}
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-
-# -----------------------------------------------------------------------------
-# Diodes at the tiles
-# -----------------------------------------------------------------------------
-# The tile's abstract carries no antenna figures, so the router sees neither
-# the gates behind the tile's inputs nor the metal behind its outputs. Every
-# tile input gets a diode beside its pin, and every gate that a tile output
-# drives gets one beside it.
-set block  [ord::get_db_block]
-set diode  [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-  set name [format "tile_diode_%d" $::diodes]
-  set inst [odb::dbInst_create $::block $::diode $name]
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      $iterm connect $net
-    }
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr ::diodes
-}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tile_master} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {$load eq $iterm || ![$load isInputSignal]} continue
-        if {[[[$load getInst] getMaster] isBlock]} continue
-        add_diode $net {*}[[$load getInst] getLocation]
-      }
-    }
-  }
-}
-utl::info FLW 70 "$diodes diodes added at the tiles"
-global_connect
-detailed_placement
-check_legal
 
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
-# The tree's trunks carry double-spacing rules, and where they cross the
-# channels between the tiles the router gives them up one net per round of
-# 100 congestion iterations (GRT-0273). They route at the default rule.
+set block [ord::get_db_block]
+
+# The tree builder's own double-spacing rules sit on nets that cross the
+# channels between the tiles, where the router gives them up one net per
+# round of 100 congestion iterations (GRT-0273). They route at the default
+# rule. The trunk stays in the hub and the channels and keeps its rule.
 set ndr_nets 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne $trunk_ndr} {
     $net setNonDefaultRule NULL
     incr ndr_nets
   }
@@ -98,13 +59,15 @@ report_stage $report_dir 6_1_groute
 # -----------------------------------------------------------------------------
 # Repair on routed wires
 # -----------------------------------------------------------------------------
-repair_routed $report_dir 0.05
+repair_routed $report_dir 0.20
 
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
 # Diodes only: the router's jumpers lengthened long nets by up to 1.7 ns,
 # and repair after them stops with EST-0104.
+# The tile's abstract carries the antenna figures of the gates and drivers
+# behind its pins, so nets to the tiles are repaired like any other.
 repair_antennas sg13g2_antennanp -diode_only -iterations 5 -ratio_margin 20
 global_connect
 check_antennas -report_file $report_dir/6_3_antennas.rpt
@@ -118,5 +81,7 @@ check_database $report_dir 6_3_groute_final
 # Functional mode, as sign-off times it
 set_case_analysis 0 [get_ports scan_en]
 report_stage $report_dir 6_4_groute_func
+report_register_arrivals $report_dir/6_4_clock.rpt
+report_clock_balance $report_dir/6_4_clock_balance.rpt {slow fast}
 
 write_db $build_dir/groute.odb

@@ -7,6 +7,7 @@ source flow/corners.tcl
 source flow/parasitics.tcl
 source flow/stages.tcl
 source flow/lisbon_nse/settings.tcl
+source flow/lisbon_nse/clock.tcl
 
 read_views [concat [sram_lefs] [list $tile_dir/nse_tile.lef]]
 read_corners {slow fast} 1
@@ -19,16 +20,19 @@ read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
 
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_fitted_layer_rc {slow fast}
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # -----------------------------------------------------------------------------
 # Repair after the antenna diodes
 # -----------------------------------------------------------------------------
-# A diode beside a far load lengthens its net, and a few long nets then break
-# the slew limit by up to 1.5 ns (2.5 ns of setup lost). Repair right after
-# repair_antennas stops with EST-0104, so the nets are routed again here,
-# with the adjustments of the global route stage, and repaired once more.
+# Repair right after repair_antennas stops with EST-0104, so the nets are
+# routed again here, with the adjustments of the global route stage, and
+# repaired in two passes. Each pass ends on an incremental route, and the
+# second repairs what the first one's new wires broke. The margins cover
+# what the estimate still misses on long parallel runs, about 0.3 to 0.7 ns
+# on the worst of run 11's paths with the fitted layer capacitance.
 set_global_routing_layer_adjustment Metal2 0.40
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.10
@@ -36,17 +40,16 @@ set_global_routing_layer_adjustment Metal5 0.10
 file mkdir $report_dir
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/7_0_congestion.rpt
 estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_0_congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_0_congestion.rpt
+for {set pass 1} {$pass <= 2} {incr pass} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.25 -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/7_0_congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage $report_dir 7_0_route_repair_$pass
+}
 global_connect
-estimate_parasitics -global_routing
 check_antennas -report_file $report_dir/7_0_antennas.rpt
 report_stage $report_dir 7_0_route_repair
 
@@ -60,7 +63,7 @@ fill_and_route $route_args
 # place its diodes. Diodes added here reopen the router's first passes, so
 # there is one round.
 write_db $build_dir/route.odb
-antenna_rounds $report_dir/7_2_antennas.rpt $route_args 1
+antenna_rounds $report_dir/7_2_antennas.rpt $route_args 1 clear_trunk_wires
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -6,6 +6,7 @@ set design      lisbon_nse
 set build_dir   build/lisbon_nse
 set report_dir  build/lisbon_nse/reports
 set func_sdc    constraints/lisbon_nse_func.sdc
+set shift_sdc   constraints/lisbon_nse_shift.sdc
 set tile_dir    build/nse_tile/views
 
 # -----------------------------------------------------------------------------

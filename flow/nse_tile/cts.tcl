@@ -45,6 +45,8 @@ detailed_placement
 # Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster
 # holds at most eight flops. The root drives the 18 clock gates, whose
 # branches are built below them and balanced against the ungated flop.
+# Dummy loads would balance the branches with cells that drive nothing, so
+# the builder adds none.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_8 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
@@ -52,7 +54,8 @@ clock_tree_synthesis \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 50 \
   -distance_between_buffers 50 \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -dont_use_dummy_load
 
 global_connect
 detailed_placement

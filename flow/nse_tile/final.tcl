@@ -17,5 +17,7 @@ read_constraints $func_sdc
 # -----------------------------------------------------------------------------
 # Database, DEF, netlist and parasitics
 # -----------------------------------------------------------------------------
+file mkdir $report_dir
+check_idle_cells $report_dir/8_idle_cells.rpt
 write_final $build_dir/final nse_tile
 final_reports $report_dir

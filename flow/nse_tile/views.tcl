@@ -25,5 +25,5 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 write_timing_model -library_name nse_tile_$corner $view_dir/nse_tile_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/nse_tile.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/nse_tile_abstract.lef
 }

@@ -1,0 +1,24 @@
+# -----------------------------------------------------------------------------
+# mode_timing.tcl
+# Worst setup and hold of one mode on extracted wires
+# -----------------------------------------------------------------------------
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/parasitics.tcl
+source flow/lisbon_nse/settings.tcl
+
+read_views [concat [sram_lefs] [list $tile_dir/nse_tile.lef]]
+read_corners {slow fast} 1
+foreach corner {slow fast} {
+  read_liberty -corner $corner $tile_dir/nse_tile_$corner.lib
+}
+read_db $::env(MODE_DB)
+set ::clock_tree_built 1
+read_constraints $::env(MODE_SDC)
+foreach corner {slow fast} {
+  read_corner_spef $corner $::env(MODE_SPEF)_$corner.spef
+}
+
+set out [open $::env(MODE_OUT) w]
+puts $out [format "setup %.4f hold %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+close $out
