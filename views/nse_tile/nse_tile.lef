@@ -12,6 +12,8 @@ MACRO nse_tile
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 1.4508 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  297.5 437.48 297.7 438.48 ;
@@ -20,6 +22,8 @@ MACRO nse_tile
   PIN coef_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  7.1 437.48 7.3 438.48 ;
@@ -28,6 +32,8 @@ MACRO nse_tile
   PIN coef_data[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  54.14 437.48 54.34 438.48 ;
@@ -36,6 +42,8 @@ MACRO nse_tile
   PIN coef_data[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  58.46 437.48 58.66 438.48 ;
@@ -44,6 +52,8 @@ MACRO nse_tile
   PIN coef_data[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  63.26 437.48 63.46 438.48 ;
@@ -52,6 +62,8 @@ MACRO nse_tile
   PIN coef_data[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  68.06 437.48 68.26 438.48 ;
@@ -60,6 +72,8 @@ MACRO nse_tile
   PIN coef_data[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  72.86 437.48 73.06 438.48 ;
@@ -68,6 +82,8 @@ MACRO nse_tile
   PIN coef_data[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  77.18 437.48 77.38 438.48 ;
@@ -76,6 +92,8 @@ MACRO nse_tile
   PIN coef_data[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  81.98 437.48 82.18 438.48 ;
@@ -84,6 +102,8 @@ MACRO nse_tile
   PIN coef_data[17]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  86.78 437.48 86.98 438.48 ;
@@ -92,6 +112,8 @@ MACRO nse_tile
   PIN coef_data[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  91.58 437.48 91.78 438.48 ;
@@ -100,6 +122,8 @@ MACRO nse_tile
   PIN coef_data[19]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  95.9 437.48 96.1 438.48 ;
@@ -108,6 +132,8 @@ MACRO nse_tile
   PIN coef_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  11.9 437.48 12.1 438.48 ;
@@ -116,6 +142,8 @@ MACRO nse_tile
   PIN coef_data[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  100.7 437.48 100.9 438.48 ;
@@ -124,6 +152,8 @@ MACRO nse_tile
   PIN coef_data[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  105.5 437.48 105.7 438.48 ;
@@ -132,6 +162,8 @@ MACRO nse_tile
   PIN coef_data[22]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  110.3 437.48 110.5 438.48 ;
@@ -140,6 +172,8 @@ MACRO nse_tile
   PIN coef_data[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  114.62 437.48 114.82 438.48 ;
@@ -148,6 +182,8 @@ MACRO nse_tile
   PIN coef_data[24]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  119.42 437.48 119.62 438.48 ;
@@ -156,6 +192,8 @@ MACRO nse_tile
   PIN coef_data[25]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  124.22 437.48 124.42 438.48 ;
@@ -164,6 +202,8 @@ MACRO nse_tile
   PIN coef_data[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  129.02 437.48 129.22 438.48 ;
@@ -172,6 +212,8 @@ MACRO nse_tile
   PIN coef_data[27]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  133.34 437.48 133.54 438.48 ;
@@ -180,6 +222,8 @@ MACRO nse_tile
   PIN coef_data[28]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  138.14 437.48 138.34 438.48 ;
@@ -188,6 +232,8 @@ MACRO nse_tile
   PIN coef_data[29]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  142.94 437.48 143.14 438.48 ;
@@ -196,6 +242,8 @@ MACRO nse_tile
   PIN coef_data[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  16.22 437.48 16.42 438.48 ;
@@ -204,6 +252,8 @@ MACRO nse_tile
   PIN coef_data[30]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  147.74 437.48 147.94 438.48 ;
@@ -212,6 +262,8 @@ MACRO nse_tile
   PIN coef_data[31]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  152.54 437.48 152.74 438.48 ;
@@ -220,6 +272,8 @@ MACRO nse_tile
   PIN coef_data[32]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  447.74 437.48 447.94 438.48 ;
@@ -228,6 +282,8 @@ MACRO nse_tile
   PIN coef_data[33]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  452.06 437.48 452.26 438.48 ;
@@ -236,6 +292,8 @@ MACRO nse_tile
   PIN coef_data[34]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  456.86 437.48 457.06 438.48 ;
@@ -244,6 +302,8 @@ MACRO nse_tile
   PIN coef_data[35]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  461.66 437.48 461.86 438.48 ;
@@ -252,6 +312,8 @@ MACRO nse_tile
   PIN coef_data[36]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  466.46 437.48 466.66 438.48 ;
@@ -260,6 +322,8 @@ MACRO nse_tile
   PIN coef_data[37]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  470.78 437.48 470.98 438.48 ;
@@ -268,6 +332,8 @@ MACRO nse_tile
   PIN coef_data[38]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  475.58 437.48 475.78 438.48 ;
@@ -276,6 +342,8 @@ MACRO nse_tile
   PIN coef_data[39]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  480.38 437.48 480.58 438.48 ;
@@ -284,6 +352,8 @@ MACRO nse_tile
   PIN coef_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  21.02 437.48 21.22 438.48 ;
@@ -292,6 +362,8 @@ MACRO nse_tile
   PIN coef_data[40]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  485.18 437.48 485.38 438.48 ;
@@ -300,6 +372,8 @@ MACRO nse_tile
   PIN coef_data[41]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  489.5 437.48 489.7 438.48 ;
@@ -308,6 +382,8 @@ MACRO nse_tile
   PIN coef_data[42]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  494.3 437.48 494.5 438.48 ;
@@ -316,6 +392,8 @@ MACRO nse_tile
   PIN coef_data[43]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  499.1 437.48 499.3 438.48 ;
@@ -324,6 +402,8 @@ MACRO nse_tile
   PIN coef_data[44]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  503.9 437.48 504.1 438.48 ;
@@ -332,6 +412,8 @@ MACRO nse_tile
   PIN coef_data[45]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  508.22 437.48 508.42 438.48 ;
@@ -340,6 +422,8 @@ MACRO nse_tile
   PIN coef_data[46]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  513.02 437.48 513.22 438.48 ;
@@ -348,6 +432,8 @@ MACRO nse_tile
   PIN coef_data[47]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  517.82 437.48 518.02 438.48 ;
@@ -356,6 +442,8 @@ MACRO nse_tile
   PIN coef_data[48]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  522.62 437.48 522.82 438.48 ;
@@ -364,6 +452,8 @@ MACRO nse_tile
   PIN coef_data[49]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  526.94 437.48 527.14 438.48 ;
@@ -372,6 +462,8 @@ MACRO nse_tile
   PIN coef_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  25.82 437.48 26.02 438.48 ;
@@ -380,6 +472,8 @@ MACRO nse_tile
   PIN coef_data[50]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  531.74 437.48 531.94 438.48 ;
@@ -388,6 +482,8 @@ MACRO nse_tile
   PIN coef_data[51]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  536.54 437.48 536.74 438.48 ;
@@ -396,6 +492,8 @@ MACRO nse_tile
   PIN coef_data[52]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  541.34 437.48 541.54 438.48 ;
@@ -404,6 +502,8 @@ MACRO nse_tile
   PIN coef_data[53]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  546.14 437.48 546.34 438.48 ;
@@ -412,6 +512,8 @@ MACRO nse_tile
   PIN coef_data[54]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  550.46 437.48 550.66 438.48 ;
@@ -420,6 +522,8 @@ MACRO nse_tile
   PIN coef_data[55]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  555.26 437.48 555.46 438.48 ;
@@ -428,6 +532,8 @@ MACRO nse_tile
   PIN coef_data[56]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  560.06 437.48 560.26 438.48 ;
@@ -436,6 +542,8 @@ MACRO nse_tile
   PIN coef_data[57]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  564.86 437.48 565.06 438.48 ;
@@ -444,6 +552,8 @@ MACRO nse_tile
   PIN coef_data[58]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  569.18 437.48 569.38 438.48 ;
@@ -452,6 +562,8 @@ MACRO nse_tile
   PIN coef_data[59]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  573.98 437.48 574.18 438.48 ;
@@ -460,6 +572,8 @@ MACRO nse_tile
   PIN coef_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  30.62 437.48 30.82 438.48 ;
@@ -468,6 +582,8 @@ MACRO nse_tile
   PIN coef_data[60]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  578.78 437.48 578.98 438.48 ;
@@ -476,6 +592,8 @@ MACRO nse_tile
   PIN coef_data[61]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  583.58 437.48 583.78 438.48 ;
@@ -484,6 +602,8 @@ MACRO nse_tile
   PIN coef_data[62]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  587.9 437.48 588.1 438.48 ;
@@ -492,6 +612,8 @@ MACRO nse_tile
   PIN coef_data[63]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  592.7 437.48 592.9 438.48 ;
@@ -500,6 +622,8 @@ MACRO nse_tile
   PIN coef_data[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  34.94 437.48 35.14 438.48 ;
@@ -508,6 +632,8 @@ MACRO nse_tile
   PIN coef_data[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  39.74 437.48 39.94 438.48 ;
@@ -516,6 +642,8 @@ MACRO nse_tile
   PIN coef_data[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  44.54 437.48 44.74 438.48 ;
@@ -524,6 +652,8 @@ MACRO nse_tile
   PIN coef_data[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  49.34 437.48 49.54 438.48 ;
@@ -532,6 +662,8 @@ MACRO nse_tile
   PIN op_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  171.26 437.48 171.46 438.48 ;
@@ -540,6 +672,8 @@ MACRO nse_tile
   PIN op_data[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  217.82 437.48 218.02 438.48 ;
@@ -548,6 +682,8 @@ MACRO nse_tile
   PIN op_data[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  222.62 437.48 222.82 438.48 ;
@@ -556,6 +692,8 @@ MACRO nse_tile
   PIN op_data[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  227.42 437.48 227.62 438.48 ;
@@ -564,6 +702,8 @@ MACRO nse_tile
   PIN op_data[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  231.74 437.48 231.94 438.48 ;
@@ -572,6 +712,8 @@ MACRO nse_tile
   PIN op_data[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  236.54 437.48 236.74 438.48 ;
@@ -580,6 +722,8 @@ MACRO nse_tile
   PIN op_data[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  241.34 437.48 241.54 438.48 ;
@@ -588,6 +732,8 @@ MACRO nse_tile
   PIN op_data[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  246.14 437.48 246.34 438.48 ;
@@ -596,6 +742,8 @@ MACRO nse_tile
   PIN op_data[17]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  250.94 437.48 251.14 438.48 ;
@@ -604,6 +752,8 @@ MACRO nse_tile
   PIN op_data[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  255.26 437.48 255.46 438.48 ;
@@ -612,6 +762,8 @@ MACRO nse_tile
   PIN op_data[19]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  260.06 437.48 260.26 438.48 ;
@@ -620,6 +772,8 @@ MACRO nse_tile
   PIN op_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  175.58 437.48 175.78 438.48 ;
@@ -628,6 +782,8 @@ MACRO nse_tile
   PIN op_data[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  264.86 437.48 265.06 438.48 ;
@@ -636,6 +792,8 @@ MACRO nse_tile
   PIN op_data[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  269.66 437.48 269.86 438.48 ;
@@ -644,6 +802,8 @@ MACRO nse_tile
   PIN op_data[22]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  273.98 437.48 274.18 438.48 ;
@@ -652,6 +812,8 @@ MACRO nse_tile
   PIN op_data[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  278.78 437.48 278.98 438.48 ;
@@ -660,6 +822,8 @@ MACRO nse_tile
   PIN op_data[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  180.38 437.48 180.58 438.48 ;
@@ -668,6 +832,8 @@ MACRO nse_tile
   PIN op_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  185.18 437.48 185.38 438.48 ;
@@ -676,6 +842,8 @@ MACRO nse_tile
   PIN op_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  189.98 437.48 190.18 438.48 ;
@@ -684,6 +852,8 @@ MACRO nse_tile
   PIN op_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  194.3 437.48 194.5 438.48 ;
@@ -692,6 +862,8 @@ MACRO nse_tile
   PIN op_data[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  199.1 437.48 199.3 438.48 ;
@@ -700,6 +872,8 @@ MACRO nse_tile
   PIN op_data[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  203.9 437.48 204.1 438.48 ;
@@ -708,6 +882,8 @@ MACRO nse_tile
   PIN op_data[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  208.7 437.48 208.9 438.48 ;
@@ -716,6 +892,8 @@ MACRO nse_tile
   PIN op_data[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  213.02 437.48 213.22 438.48 ;
@@ -724,6 +902,8 @@ MACRO nse_tile
   PIN op_first
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  161.66 437.48 161.86 438.48 ;
@@ -732,6 +912,8 @@ MACRO nse_tile
   PIN op_last
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  166.46 437.48 166.66 438.48 ;
@@ -740,6 +922,8 @@ MACRO nse_tile
   PIN op_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  156.86 437.48 157.06 438.48 ;
@@ -748,6 +932,7 @@ MACRO nse_tile
   PIN rd_data[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  307.1 437.48 307.3 438.48 ;
@@ -756,6 +941,7 @@ MACRO nse_tile
   PIN rd_data[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  353.66 437.48 353.86 438.48 ;
@@ -764,6 +950,7 @@ MACRO nse_tile
   PIN rd_data[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  358.46 437.48 358.66 438.48 ;
@@ -772,6 +959,7 @@ MACRO nse_tile
   PIN rd_data[12]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  363.26 437.48 363.46 438.48 ;
@@ -780,6 +968,7 @@ MACRO nse_tile
   PIN rd_data[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  368.06 437.48 368.26 438.48 ;
@@ -788,6 +977,7 @@ MACRO nse_tile
   PIN rd_data[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  372.38 437.48 372.58 438.48 ;
@@ -796,6 +986,7 @@ MACRO nse_tile
   PIN rd_data[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  377.18 437.48 377.38 438.48 ;
@@ -804,6 +995,7 @@ MACRO nse_tile
   PIN rd_data[16]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  381.98 437.48 382.18 438.48 ;
@@ -812,6 +1004,7 @@ MACRO nse_tile
   PIN rd_data[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  386.78 437.48 386.98 438.48 ;
@@ -820,6 +1013,7 @@ MACRO nse_tile
   PIN rd_data[18]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  391.1 437.48 391.3 438.48 ;
@@ -828,6 +1022,7 @@ MACRO nse_tile
   PIN rd_data[19]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  395.9 437.48 396.1 438.48 ;
@@ -836,6 +1031,7 @@ MACRO nse_tile
   PIN rd_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  311.42 437.48 311.62 438.48 ;
@@ -844,6 +1040,7 @@ MACRO nse_tile
   PIN rd_data[20]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  400.7 437.48 400.9 438.48 ;
@@ -852,6 +1049,7 @@ MACRO nse_tile
   PIN rd_data[21]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  405.5 437.48 405.7 438.48 ;
@@ -860,6 +1058,7 @@ MACRO nse_tile
   PIN rd_data[22]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  409.82 437.48 410.02 438.48 ;
@@ -868,6 +1067,7 @@ MACRO nse_tile
   PIN rd_data[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  414.62 437.48 414.82 438.48 ;
@@ -876,6 +1076,7 @@ MACRO nse_tile
   PIN rd_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  316.22 437.48 316.42 438.48 ;
@@ -884,6 +1085,7 @@ MACRO nse_tile
   PIN rd_data[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  321.02 437.48 321.22 438.48 ;
@@ -892,6 +1094,7 @@ MACRO nse_tile
   PIN rd_data[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  325.82 437.48 326.02 438.48 ;
@@ -900,6 +1103,7 @@ MACRO nse_tile
   PIN rd_data[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  330.14 437.48 330.34 438.48 ;
@@ -908,6 +1112,7 @@ MACRO nse_tile
   PIN rd_data[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  334.94 437.48 335.14 438.48 ;
@@ -916,6 +1121,7 @@ MACRO nse_tile
   PIN rd_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  339.74 437.48 339.94 438.48 ;
@@ -924,6 +1130,7 @@ MACRO nse_tile
   PIN rd_data[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  344.54 437.48 344.74 438.48 ;
@@ -932,6 +1139,7 @@ MACRO nse_tile
   PIN rd_data[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  349.34 437.48 349.54 438.48 ;
@@ -940,6 +1148,8 @@ MACRO nse_tile
   PIN rd_sel[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  288.38 437.48 288.58 438.48 ;
@@ -948,6 +1158,8 @@ MACRO nse_tile
   PIN rd_sel[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  292.7 437.48 292.9 438.48 ;
@@ -956,6 +1168,8 @@ MACRO nse_tile
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  302.3 437.48 302.5 438.48 ;
@@ -964,6 +1178,8 @@ MACRO nse_tile
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.7254 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  419.42 437.48 419.62 438.48 ;
@@ -972,6 +1188,8 @@ MACRO nse_tile
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  428.54 437.48 428.74 438.48 ;
@@ -980,6 +1198,8 @@ MACRO nse_tile
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  433.34 437.48 433.54 438.48 ;
@@ -988,6 +1208,7 @@ MACRO nse_tile
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.8272 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  438.14 437.48 438.34 438.48 ;
@@ -996,6 +1217,7 @@ MACRO nse_tile
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  442.94 437.48 443.14 438.48 ;
@@ -1004,6 +1226,8 @@ MACRO nse_tile
   PIN stall
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  283.58 437.48 283.78 438.48 ;
@@ -1012,6 +1236,8 @@ MACRO nse_tile
   PIN test_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.4069 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  424.22 437.48 424.42 438.48 ;
@@ -1050,15 +1276,15 @@ MACRO nse_tile
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  4.655 3.56 595.2 438.48 ;
+     RECT  4.175 3.56 595.2 438.48 ;
     LAYER Metal2 ;
-     RECT  4.655 3.56 595.2 438.48 ;
+     RECT  4.175 3.56 595.2 438.48 ;
     LAYER Metal3 ;
-     RECT  4.655 3.56 595.2 438.48 ;
+     RECT  4.175 3.56 595.2 438.48 ;
     LAYER Metal4 ;
-     RECT  4.655 3.56 595.2 438.48 ;
+     RECT  4.175 3.56 595.2 438.48 ;
     LAYER Metal5 ;
-     RECT  4.655 3.56 595.2 438.48 ;
+     RECT  4.175 3.56 595.2 438.48 ;
   END
 END nse_tile
 END LIBRARY
