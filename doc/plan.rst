@@ -251,7 +251,7 @@ Stage            Channel  Tiles        Farthest feeder x  Stage x       Each hop
 
 ``clk`` enters on the south edge at the hub, and one tree serves the whole hierarchy. A root buffer beside the port drives two parts. The trunk carries the clock along the channels to one tap beside each tile's clock pin, and the register tree clocks the top's own registers. Every tile holds about 1.16 ns of clock tree behind its pin, so its pin must be reached that much ahead of the top's registers. The trunk reaches the taps in under 0.8 ns, so no delay waits for the tiles at the root of the register tree, and short strings on the tile branches make up the difference. ``pclk`` enters on the west edge and has its own small tree in the APB block.
 
-Release 1.0 is not yet built to this plan. Its layout (run 11) takes the tree builder's tree, in which the tile pins sit on the builder's macro tree and a string of 17 sg13g2_buf_16 (1.7 ns) at the root of the register tree waits for them, and the routed top is balanced in a 0.6 ns window by the repair rounds. Its register mean is 4.17 ns and its skew across the hierarchy 0.597 ns at the slow corner. The tree below reached 0.446 ns at global route (run 10), but its first repair round stalled in detailed routing (run 12).
+Release 1.1 is built to this plan (run 14). Release 1.0 (run 11) took the tree builder's tree, in which the tile pins sat on the builder's macro tree and a string of 17 sg13g2_buf_16 (1.7 ns) at the root of the register tree waited for them. Its register mean was 4.17 ns and its skew across the hierarchy 0.597 ns at the slow corner.
 
 10.1 Sink groups
 ----------------
@@ -291,11 +291,11 @@ Trunk taps                                under 0.8 ns, within 0.15 ns of each o
 Tile clock pins                           M less 1.16 ns (the middle of the tile's window), within 0.05 ns
 Site flops                                M, the mean of each cluster within 0.05 ns
 SRAM clock pins                           M less 0.30 ns
-Skew within ``clk`` across the hierarchy  at most 0.6 ns over every register of the top and the tiles
+Skew within ``clk`` across the hierarchy  at most 0.5 ns over every register of the top and the tiles
 ``pclk`` registers                        spread under 0.05 ns
 ========================================  ================================================================
 
-The tile's own window is 0.23 ns wide at the slow corner. With its middle on M it lies inside the 0.45 ns window of the top's registers, so the skew across the hierarchy is that window and what routing adds to it. The aim of 0.6 ns leaves 0.15 ns over the window for routing and extracted wires, and another 0.1 ns to the required 0.7 ns. The tile's Liberty window holds only for a sharp clock edge at its pin. Behind an sg13g2_buf_2 the tile's registers arrive up to 0.09 ns later than the view states, so every tile pin is driven by an sg13g2_buf_8.
+The tile's own window is 0.23 ns wide at the slow corner. With its middle on M it lies inside the 0.45 ns window of the top's registers, so the skew across the hierarchy is that window and what routing adds to it. The aim of 0.5 ns leaves 0.05 ns over the window for the wires that the last repair round changes, and another 0.2 ns to the required 0.7 ns. The tile's Liberty window holds only for a sharp clock edge at its pin. Behind an sg13g2_buf_2 the tile's registers arrive up to 0.09 ns later than the view states, so every tile pin is driven by an sg13g2_buf_8.
 
 10.3 Trunk
 ----------
@@ -317,7 +317,7 @@ Tile string k           sg13g2_buf_8 at the     at tile k's clock pin           
 
 Tiles 0, 2 and 4 have their clock pins in the north channel, and tiles 1, 3 and 5 in the south channel. The arms run about 440 um to tiles 2 and 3, 1,065 um to tiles 1 and 4, and 1,690 um to tiles 0 and 5, so the taps differ only by the wire of their arm. Each sg13g2_buf_2 of a string adds about 0.1 ns.
 
-The nets of the root, split, arm and half buffers carry the non-default rule ``clock_trunk``, twice the width (0.40 um) and twice the spacing (0.42 um) on Metal4 and Metal5. They run on Metal5 along the channels and on Metal4 up the hub. Every other clock net above the leaves also routes on Metal4 and Metal5, and the leaf nets route on Metal2 to Metal5. The taps' nets keep the default rule, because some of them reach site clusters across the tile row, where the router gives up double-spacing rules (run 7).
+The nets of the root, split, arm and half buffers carry the non-default rule ``clock_trunk``, twice the width (0.40 um) and twice the spacing (0.42 um) on Metal4 and Metal5. They run on Metal5 along the channels and on Metal4 up the hub. Every other clock net above the leaves also routes on Metal4 and Metal5, and the leaf nets route on Metal2 to Metal5. The taps' nets keep the default rule, because some of them reach site clusters across the tile row, where the router gives up double-spacing rules (run 7). The trunk's buffers are fixed once placed, so that no later legalization moves them. The detailed router cannot rework a double-spacing wire that other nets have changed around (run 12 left six trunk nets open or stalled on one worker), so every detailed route after the route stage's first one routes the trunk nets afresh from their guides.
 
 10.4 Register tree, site branches and SRAMs
 -------------------------------------------
@@ -328,12 +328,12 @@ The register tree is built by the tree builder from the root with the settings b
 Setting          Value
 ===============  =====================================================
 Root buffer      sg13g2_buf_16
-Tree buffers     sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8
+Tree buffers     sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16
 Leaf clusters    at most 8 sinks (Liberty's fanout limit) within 50 um
-Buffer distance  200 um
+Buffer distance  300 um
 ===============  =====================================================
 
-The builder balances its gated branches against the free registers with delay buffers of its own, which put about 0.5 ns ahead of the free registers.
+The builder balances its gated branches against the free registers with delay buffers of its own, which put about 0.5 ns ahead of the free registers. It adds no dummy loads, because a cell that drives nothing serves no function, and the final stage of either level fails on one.
 
 The site flops of each feeder are gathered in clusters of 150 um. A cluster within 150 um of its tile's clock pin hangs on the pin's own net, and a cluster further away that holds the stall copy hangs on the tap. Each such cluster has a buffer and a string of its own, which brings its mean to M. The placer leaves some readout flops and chain gates several hundred um from their tile or in the other channel. Such a cluster without the stall copy stays on the register tree, because a branch from the tap would cost it a long string and share nothing with the tile. Every stall copy and every ``rd_sel`` flop stays on its tile's branch.
 
@@ -342,7 +342,7 @@ The SRAMs' read paths bind, while their inputs have time to spare, so each SRAM 
 10.5 Balance
 ------------
 
-The tree builder balances gated branches and far leaves only coarsely, so the built tree is balanced in two steps on placement estimates. First, an ungated leaf whose registers end more than 0.2 ns after M moves its buffer to the tree net nearby that brings it closest to M. Then the latest group of registers fixes the top of a 0.45 ns window, and a group that starts below the window gets a string of sg13g2_buf_2 ahead of its driver, as long as its latest register stays inside. The routed top is balanced once more on extracted wires in a 0.6 ns window by the repair rounds. Clock pins whose slew at the slow corner is over 0.17 ns get a buffer of their own first.
+The tree builder balances gated branches and far leaves only coarsely, so the built tree is balanced in two steps on placement estimates. First, an ungated leaf whose registers end more than 0.2 ns after M moves its buffer to the tree net nearby that brings it closest to M. Then the latest group of registers fixes the top of a 0.45 ns window, and a group that starts below the window gets a string of sg13g2_buf_2 ahead of its driver, as long as its latest register stays inside. The routed top is balanced once more on extracted wires in the same 0.45 ns window by the repair rounds. Clock pins whose slew at the slow corner is over 0.17 ns get a buffer of their own first.
 
 10.6 Clock gates and crossings
 ------------------------------

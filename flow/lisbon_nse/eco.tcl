@@ -159,23 +159,24 @@ proc pull_sram_loads {share limit_pf} {
 
 # Figures at a round's input, on extracted wires, for each mode at its own
 # clock as sign-off times it: setup at the slow corner, hold at the fast
-# one, and the violation counts. The shift mode is timed in a session of
-# its own on the round's database.
-proc round_figures {name} {
-  set_case_analysis 0 [get_ports scan_en]
-  set func_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
-  set func_hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
-  unset_case_analysis [get_ports scan_en]
-
+# one, and the violation counts. Each mode is timed in a session of its
+# own on the round's database, which reads the SDC after the parasitics.
+proc mode_figures {name mode sdc} {
   set prefix $::eco_dir/$name
-  exec env MODE_DB=$prefix.odb MODE_SPEF=$prefix MODE_SDC=$::shift_sdc MODE_OUT=$prefix.shift \
-    openroad -exit -no_init flow/lisbon_nse/mode_timing.tcl > $::build_dir/logs/eco_shift_$name.log 2>@1
-  set file [open $prefix.shift r]
+  exec env MODE_DB=$prefix.odb MODE_SPEF=$prefix MODE_SDC=$sdc MODE_OUT=$prefix.$mode \
+    openroad -exit -no_init flow/lisbon_nse/mode_timing.tcl > $::build_dir/logs/eco_${mode}_$name.log 2>@1
+  set file [open $prefix.$mode r]
   set line [gets $file]
   close $file
-  if {![regexp {^setup (\S+) hold (\S+)$} $line -> shift_setup shift_hold]} {
-    utl::error FLW 98 "shift mode timing of $name gave '$line'"
+  if {![regexp {^setup (\S+) hold (\S+)$} $line -> setup hold]} {
+    utl::error FLW 98 "$mode mode timing of $name gave '$line'"
   }
+  list $setup $hold
+}
+
+proc round_figures {name} {
+  lassign [mode_figures $name func $::func_sdc] func_setup func_hold
+  lassign [mode_figures $name shift $::shift_sdc] shift_setup shift_hold
   dict create \
     func_setup  $func_setup \
     func_hold   $func_hold \

@@ -13,11 +13,16 @@ foreach corner {slow fast} {
   read_liberty -corner $corner $tile_dir/nse_tile_$corner.lib
 }
 read_db $::env(MODE_DB)
-set ::clock_tree_built 1
-read_constraints $::env(MODE_SDC)
 foreach corner {slow fast} {
   read_corner_spef $corner $::env(MODE_SPEF)_$corner.spef
 }
+
+# The port budgets count from the registers' mean arrival, which the SDC
+# measures as it is read, so the parasitics come first, as at sign-off.
+# Read the other way round, the shift mode's output hold read -0.088 ns
+# on a round's database where sign-off's order gives +0.050 ns.
+set ::clock_tree_built 1
+read_constraints $::env(MODE_SDC)
 
 set out [open $::env(MODE_OUT) w]
 puts $out [format "setup %.4f hold %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
