@@ -71,6 +71,13 @@ proc extract_current {name} {
   foreach corner {slow fast} {
     read_corner_spef $corner ${prefix}_$corner.spef
   }
+
+  # The port budgets count from the registers' mean arrival, which the SDC
+  # measures as it is read, so it is read again on the new parasitics.
+  # Left as read on the routed database without them, the functional
+  # setup read -0.27 ns at a port where it is +0.11 ns.
+  read_constraints $::func_sdc
+  unset_case_analysis [get_ports scan_en]
 }
 
 # -----------------------------------------------------------------------------

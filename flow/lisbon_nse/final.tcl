@@ -54,5 +54,9 @@ utl::info FLW 81 "$renamed nets renamed off port names"
 file mkdir $report_dir
 check_idle_cells $report_dir/8_idle_cells.rpt
 write_final $build_dir/final lisbon_nse
+
+# The SDC measures the registers' mean arrival as it is read, so it is read
+# again on the extracted parasitics, as sign-off reads it
+read_constraints $func_sdc
 final_reports $report_dir
 report_clock_balance $report_dir/8_clock_balance.rpt {slow fast}
