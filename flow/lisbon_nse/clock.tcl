@@ -9,11 +9,12 @@
 # The trunk leaves the clk port for a split point in each channel at the hub
 # and runs along the channel to one tap beside each tile's clock pin, three
 # trunk stages from its split point. Clock nets above the leaves route on
-# Metal4 and Metal5, the trunk's at twice the width and spacing.
+# Metal4 and Metal5 at the default rule. With twice the width and spacing on
+# the trunk, the detailed router worked for half an hour on one worker, in
+# the route stage as in the repair rounds, or left trunk nets open
+# (DRT-0206) where it reworked their wires.
 set trunk_cell        sg13g2_buf_16
 set trunk_tap_offset  20.0
-set trunk_ndr         clock_trunk
-set trunk_ndr_layers  Metal4:Metal5
 set clock_layers      Metal4-Metal5
 set clock_buffer_step 300
 set delay_cell        sg13g2_buf_2
@@ -22,25 +23,6 @@ set delay_step        0.10
 set clock_window      0.45
 set clock_late_limit  0.20
 set site_reach        150.0
-
-# -----------------------------------------------------------------------------
-# Trunk wires
-# -----------------------------------------------------------------------------
-# The detailed router reworks the trunk's double-spacing wires badly once
-# other nets change around them: in run 12 it left six trunk nets open
-# (DRT-0206) or ran on one worker for hours. Routed afresh from their
-# guides, as in the route stage, they came out clean, so every detailed
-# route after the route stage's first one takes the trunk's wires away.
-proc clear_trunk_wires {args} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne $::trunk_ndr || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-  utl::info FLW 69 "$count trunk nets routed afresh"
-}
 
 # -----------------------------------------------------------------------------
 # Sinks

@@ -183,15 +183,6 @@ foreach pin $tile_pins index {0 1 2 3 4 5} {
   $pin connect $tap_net($index)
 }
 
-create_ndr -name $trunk_ndr -spacing [list $trunk_ndr_layers *2] -width [list $trunk_ndr_layers *2]
-set ndr [$block findNonDefaultRule $trunk_ndr]
-# The taps' nets reach the site clusters, some of them across the tile row,
-# so they keep the default rule
-foreach net $trunk_nets {
-  if {![string match clock_tap_* [$net getName]]} {
-    $net setNonDefaultRule $ndr
-  }
-}
 global_connect
 detailed_placement
 

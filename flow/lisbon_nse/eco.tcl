@@ -6,9 +6,9 @@
 # the database as it stands, then buffers clock pins over 0.17 ns of slew,
 # balances the clock arrivals, pulls SRAM capture flops to their pins,
 # repairs slew, capacitance, setup and hold, and routes the changed nets
-# and the trunk again with up to three antenna passes. Rounds 1 to 3 may
-# buffer for setup; from round 4 setup repair only resizes, so that the
-# last rounds make no long new net that repair saw as short. The loop ends
+# again with up to three antenna passes. Rounds 1 to 3 may buffer for
+# setup; from round 4 setup repair only resizes, so that the last rounds
+# make no long new net that repair saw as short. The loop ends
 # before a round when the one before gained nothing, that is, changed no
 # clock pin and improved neither setup nor hold by 5 ps in the worse of the
 # two modes nor cut the slew and capacitance violations, or when nothing is
@@ -84,10 +84,9 @@ proc extract_current {name} {
 # Detailed route input
 # -----------------------------------------------------------------------------
 # Each detailed route's input is kept, so that a route that stalls can be
-# read, and the trunk is routed afresh.
+# read
 proc prepare_route {name args} {
   write_db $::eco_dir/[join [concat $name $args] _].odb
-  clear_trunk_wires
 }
 
 # -----------------------------------------------------------------------------

@@ -31,11 +31,10 @@ set block [ord::get_db_block]
 # The tree builder's own double-spacing rules sit on nets that cross the
 # channels between the tiles, where the router gives them up one net per
 # round of 100 congestion iterations (GRT-0273). They route at the default
-# rule. The trunk stays in the hub and the channels and keeps its rule.
+# rule.
 set ndr_nets 0
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne $trunk_ndr} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr ndr_nets
   }

@@ -63,7 +63,7 @@ fill_and_route $route_args
 # place its diodes. Diodes added here reopen the router's first passes, so
 # there is one round.
 write_db $build_dir/route.odb
-antenna_rounds $report_dir/7_2_antennas.rpt $route_args 1 clear_trunk_wires
+antenna_rounds $report_dir/7_2_antennas.rpt $route_args 1
 
 # -----------------------------------------------------------------------------
 # Checks
