@@ -317,7 +317,7 @@ Tile string k           sg13g2_buf_8 at the     at tile k's clock pin           
 
 Tiles 0, 2 and 4 have their clock pins in the north channel, and tiles 1, 3 and 5 in the south channel. The arms run about 440 um to tiles 2 and 3, 1,065 um to tiles 1 and 4, and 1,690 um to tiles 0 and 5, so the taps differ only by the wire of their arm. Each sg13g2_buf_2 of a string adds about 0.1 ns.
 
-The nets of the root, split, arm and half buffers carry the non-default rule ``clock_trunk``, twice the width (0.40 um) and twice the spacing (0.42 um) on Metal4 and Metal5. They run on Metal5 along the channels and on Metal4 up the hub. Every other clock net above the leaves also routes on Metal4 and Metal5, and the leaf nets route on Metal2 to Metal5. The taps' nets keep the default rule, because some of them reach site clusters across the tile row, where the router gives up double-spacing rules (run 7). The trunk's buffers are fixed once placed, so that no later legalization moves them. The detailed router cannot rework a double-spacing wire that other nets have changed around (run 12 left six trunk nets open or stalled on one worker), so every detailed route after the route stage's first one routes the trunk nets afresh from their guides.
+The trunk's nets run on Metal5 along the channels and on Metal4 up the hub, at the default rule. Every other clock net above the leaves also routes on Metal4 and Metal5, and the leaf nets route on Metal2 to Metal5. A rule of twice the width (0.40 um) and twice the spacing (0.42 um) on the trunk was dropped, because with it the detailed router worked for over half an hour on one worker, in the route stage and in the repair rounds, or left trunk nets open where it reworked their wires among changed neighbours (runs 12, 14 and 15). The trunk's buffers are fixed once placed, so that no later legalization moves them and sends a trunk net back to the router.
 
 10.4 Register tree, site branches and SRAMs
 -------------------------------------------
