@@ -530,6 +530,7 @@ proc repair_clock_slew {limit report} {
   set block [ord::get_db_block]
   set file  [open $report w]
   set count 0
+  set index 0
   foreach net [clock_tree_nets [$block findNet clk]] {
     set slow_pins {}
     foreach iterm [$net getITerms] {
@@ -553,7 +554,12 @@ proc repair_clock_slew {limit report} {
       }
       set slow_pins $rest
       set iterms [lmap pin $cluster { lindex $pin 2 }]
-      set name   [format "clock_slew_%d" $count]
+
+      # Names carry on from the buffers of earlier rounds
+      while {[$block findInst clock_slew_$index] ne "NULL" || [$block findNet clock_slew_${index}_net] ne "NULL"} {
+        incr index
+      }
+      set name clock_slew_$index
       set output [odb::dbNet_create $block ${name}_net]
       $output setSigType CLOCK
       foreach iterm $iterms {
