@@ -22,6 +22,8 @@ Run    Level       Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC  
 12     lisbon_nse  route           -2.51      n/a        n/a     0         0      n/a          run12_clock_plan_rebuild.rst
 13     nse_tile    sign-off        +0.134     0.00       +0.079  0         0      164,497      run11_scripted_rebuild.rst
 13     lisbon_nse  sign-off        +0.047     0.00       +0.051  0         0      2,815,307    run11_scripted_rebuild.rst
+14     lisbon_nse  ECO rounds      +0.110     0.00       +0.050  0         0      n/a          run14_trunk_repair_rounds.rst
+15     lisbon_nse  route           n/a        n/a        n/a     0         n/a    n/a          run16_release_1_1.rst
 =====  ==========  ==============  =========  =========  ======  ========  =====  ===========  =================================
 
 Area is the cell area of the tile, and at the top the cell and macro area over the core, as the placer reports it.
