@@ -239,7 +239,11 @@ $(TOP)/eco.odb: $(TOP)/route.odb $(call hashes,flow/lisbon_nse/eco.tcl flow/lisb
                                     flow/lisbon_nse/mode_timing.tcl constraints/lisbon_nse_shift.sdc) $(TOP_CLOSE)
 	$(call openroad_stage,lisbon_nse,eco)
 
-$(TOP)/final/final.odb: $(TOP)/eco.odb $(call hashes,flow/lisbon_nse/final.tcl) $(TOP_CLOSE)
+# Hold alone once more on the rounds' extracted result, with no clock edit
+$(TOP)/hold.odb: $(TOP)/eco.odb $(call hashes,flow/lisbon_nse/hold.tcl flow/extract.tcl) $(TOP_CLOSE)
+	$(call openroad_stage,lisbon_nse,hold)
+
+$(TOP)/final/final.odb: $(TOP)/hold.odb $(call hashes,flow/lisbon_nse/final.tcl) $(TOP_CLOSE)
 	@mkdir -p $(TOP)/final $(TOP)/logs
 	rm -f $@
 	$(TIMED) $(TOP)/logs/final.time \
@@ -265,11 +269,12 @@ $(TOP)/final/final.gds: $(TOP)/final/final.odb $(call hashes,flow/stream.py) $(w
 $(TOP)/images/final.png: $(TOP)/final/final.odb
 	$(call stage_image,lisbon_nse,$(TOP_LEFS),$(TOP)/final/final.odb,final,2000)
 
-.PHONY: top-cts top-groute top-route top-eco top-final top-final-image top-signoff
+.PHONY: top-cts top-groute top-route top-eco top-hold top-final top-final-image top-signoff
 top-cts:         $(TOP)/cts.odb
 top-groute:      $(TOP)/groute.odb
 top-route:       $(TOP)/route.odb
 top-eco:         $(TOP)/eco.odb
+top-hold:        $(TOP)/hold.odb
 top-final:       $(TOP)/final/final.odb $(TOP)/final/final.gds
 top-final-image: $(TOP)/images/final.png
 

@@ -14,7 +14,7 @@ read_corners {slow fast} 1
 foreach corner {slow fast} {
   read_liberty -corner $corner $tile_dir/nse_tile_$corner.lib
 }
-read_db $build_dir/eco.odb
+read_db $build_dir/hold.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
