@@ -24,6 +24,8 @@ Run    Level       Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC  
 13     lisbon_nse  sign-off        +0.047     0.00       +0.051  0         0      2,815,307    run11_scripted_rebuild.rst
 14     lisbon_nse  ECO rounds      +0.110     0.00       +0.050  0         0      n/a          run14_trunk_repair_rounds.rst
 15     lisbon_nse  route           n/a        n/a        n/a     0         n/a    n/a          run16_release_1_1.rst
+16     nse_tile    sign-off        +0.145     0.00       +0.075  0         0      164,390      run16_release_1_1.rst
+16     lisbon_nse  sign-off        +0.082     0.00       +0.043  0         0      2,798,000    run16_release_1_1.rst
 =====  ==========  ==============  =========  =========  ======  ========  =====  ===========  =================================
 
 Area is the cell area of the tile, and at the top the cell and macro area over the core, as the placer reports it.

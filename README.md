@@ -4,7 +4,7 @@ LISBON-NSE is the network solver of a real-time grid simulator, hardened on IHP 
 
 ![Routed top level](doc/images/lisbon_nse_routed.png)
 
-The picture shows the routed top of run 11, the layout of release 1.0: the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3.
+The picture shows the routed top of run 16, built with the planned clock tree (release 1.0's layout of run 11 has the same floorplan): the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3.
 
 ## Status
 
@@ -12,7 +12,11 @@ Release 1.0 is signed off at both levels. `make signoff` on commit 0a21cf7 (run 
 
 RTL freeze stands: the RTL is as of commit 2d74060, and the die is 3,981.12 x 994.14 um with a core of 3,980.16 x 986.58 um. After the freeze the testbench gained the tests of the verification gaps, and the interface specification settled two rules against the RTL (commit b450fe4).
 
-Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4), the testbench of twelve runs, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the ECO as one scripted stage, sign-off of both levels, the committed views with their comparison at sign-off, the hand-off set (`make handoff`) and the integration notes (`doc/integration.rst`). Open: the planned clock tree of the specification (section 10), which reached 0.446 ns of skew at global route (run 10) but stalled the first repair round's detailed route (run 12), so release 1.0 keeps the tree builder's tree; and the items under Weaknesses.
+Work on release 1.1 is under way and not yet released. Run 16 built both levels by `make` from an empty build folder with the planned clock tree of the specification (section 10) and the flow changes of runs 14 to 16 (`runs/run16_release_1_1.rst`). It gave `SIGNOFF PASS nse_tile: 29 passed` and `SIGNOFF OPEN lisbon_nse` with only the committed top views open, and every own check passed, but the top's hold slack came out at +0.043 ns against release 1.0's +0.051 ns, so its layout is not released. Its figures are in the section below. The flow now repairs hold once more after the repair rounds (commit b09290d), and run 17 takes that stage to sign-off.
+
+Release 1.0 stays buildable from commit 0778427, tagged `v1.0`. The committed views of both levels are run 16's, as the current flow builds them.
+
+Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4), the testbench of twelve runs, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the ECO as one scripted stage, sign-off of both levels, the committed views with their comparison at sign-off, the hand-off set (`make handoff`) and the integration notes (`doc/integration.rst`). Open: release 1.1 with the planned clock tree (runs 14 to 17), and the items under Weaknesses.
 
 ## Targets and results
 
@@ -50,6 +54,25 @@ Release 1.0 is the layout of run 11 at commit 5cc89ce. `signoff run --release` p
 - the figures of the table above, from runs 11 and 13.
 
 Its known limits are those under Weaknesses below and in the integration notes, section 9. The main ones are the long `clk` insertion (4.17 ns at the slow corner) with a skew across the hierarchy of 0.597 ns, the thin setup and hold margins of the top, and the planned trunk tree that is not yet built.
+
+## Release 1.1 candidate (run 16)
+
+Run 16's layout has the planned clock tree: a trunk of `sg13g2_buf_16` at the default rule from a root at the `clk` pin to a tap beside each tile, and a register tree of `sg13g2_buf_4` to `sg13g2_buf_16` 300 um apart without the root string. Global route and route estimate with layer capacitance fitted to the extracted top and the corner scale, the repair rounds time each mode at its own clock, no cell drives nothing, and the tile's views carry antenna figures. Its top figures against release 1.0 are given below, at the slow corner unless stated.
+
+| Aim | Release 1.0 (run 13) | Run 16 | Met |
+|---|---|---|---|
+| Mean `clk` arrival at the top's registers, at most 2.5 ns | 4.17 ns | 2.32 ns | yes |
+| Skew across the hierarchy, at most 0.5 ns | 0.597 ns | 0.485 ns | yes |
+| Clock power, workload, typical, at least 20% below 15.60 mW | 15.60 mW | 12.08 mW (-22.6%) | yes |
+| Top setup slack, at least +0.10 ns | +0.047 ns | +0.082 ns | no |
+| Top hold slack, fast, both modes, at least +0.05 ns | +0.051 ns | +0.043 ns | no |
+| Clock slew, typical, held | 100 ps | 118 ps | under the 150 ps limit, but higher |
+| Repair rounds with real work, at most 3 | 7 (3,067 s) | 4 of 7 (3,039 s) | no |
+| Route stage's extracted setup within 0.3 ns of global route's | -2.29 against -0.11 ns | +0.11 against -0.00 ns | yes |
+| Cells that drive nothing | 191 | 0 | yes |
+| Diodes at the top | 1,508 | 730 | n/a |
+
+The sources are the sign-off command (run 16), `scripts/flat_timing.tcl` for the skew, and the stages' own reports for the route stage and the rounds (`runs/run14_trunk_repair_rounds.rst`, `runs/run16_release_1_1.rst`). Three trials of the register tree for the insertion aim are in run 14's record, section 5. The worst setup path runs from `u_seq/stall_copy` to the stall copy of broadcast stage 3, and hold is limited by the last round's clock edit after its extraction.
 
 ## Verification
 
