@@ -47,19 +47,20 @@ The block uses every signal layer from Metal1 to Metal5, and its power grid take
 3. Clocks
 =========
 
-``clk`` enters on the south edge at x = 1,990 um and ``pclk`` on the west edge. The insertion delay from each clock pin to the registers of the layout of run 11 is given below, from the top's Liberty views and, for the tiles, from the final stage's report with the tile's own Liberty window added. The chip's clock tree must deliver ``clk`` to the pin so that the block's registers meet the chip's registers on the paths between them, counting these delays.
+``clk`` enters on the south edge at x = 1,990 um and ``pclk`` on the west edge. The insertion delay from each clock pin to the registers of release 1.1 (run 17) is given below, from the Liberty views of both levels and, for the tiles' clock pins, from the top's final stage report. The chip's clock tree must deliver ``clk`` to the pin so that the block's registers meet the chip's registers on the paths between them, counting these delays.
 
 ================================================  ===============  ===============  ===============
 Insertion delay (ns)                              Slow             Typical          Fast
 ================================================  ===============  ===============  ===============
-``clk`` to the top's registers, Liberty view      3.655 to 4.386   2.299 to 2.820   1.558 to 1.968
-``clk`` to the top's registers, mean (sign-off)   4.172            2.615            1.756
-``clk`` to the tiles' clock pins                  3.069 to 3.164   n/a              1.276 to 1.332
-``clk`` to the tiles' registers                   4.12 to 4.44     n/a              1.73 to 1.87
-``pclk`` to its registers, Liberty view           0.360 to 0.379   0.229 to 0.246   0.158 to 0.174
+``clk`` to the top's registers, Liberty view      1.965 to 2.586   1.250 to 1.658   0.852 to 1.179
+``clk`` to the top's registers, mean (sign-off)   2.320            1.495            1.031
+``clk`` pin of a tile to its registers            1.047 to 1.274   0.661 to 0.799   0.451 to 0.538
+``clk`` to the tiles' clock pins                  1.270 to 1.322   n/a              0.553 to 0.615
+``clk`` to the tiles' registers                   2.32 to 2.60     n/a              1.00 to 1.15
+``pclk`` to its registers, Liberty view           0.428 to 0.437   0.280 to 0.287   0.191 to 0.201
 ================================================  ===============  ===============  ===============
 
-The Liberty views state the insertion from each clock pin as its clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``). They were written each in a session with its corner alone loaded, with no driver on the clock pins and without derates or uncertainty, so the chip applies its own. Within ``clk`` the registers of the top and the six tiles lie within 0.597 ns of each other at the slow corner and 0.359 ns at the fast one (target 0.7 ns, ``scripts/flat_timing.tcl`` on the sign-off layout, run 13). The long insertion comes from the tree builder's balance of the tile pins against the registers, and the clock plan of the specification, which would bring the mean to about 2.3 ns, is not yet in the layout.
+The Liberty views state the insertion from each clock pin as its clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``). They were written each in a session with its corner alone loaded, with no driver on the clock pins and without derates or uncertainty, so the chip applies its own. At the top, a trunk from a root buffer beside the ``clk`` pin reaches a tap beside each tile's pin, and short strings put the middle of each tile's window near the mean of the top's registers. A parent that uses the tile on its own must drive the tile's ``clk`` pin from a strong buffer, because behind a weak one the tile's registers come up to 0.09 ns later than its view states, and must place the pin's arrival so that the tile's window sits on its own registers. Within ``clk`` the registers of the top and the six tiles lie within 0.485 ns of each other at the slow corner and 0.253 ns at the fast one (target 0.7 ns, ``scripts/flat_timing.tcl`` on the sign-off layout, run 17).
 
 ``pclk`` is asynchronous to ``clk``. Its registers sit in the APB block, 0.474 ns after the pin at the slow corner on average. ``step_tick`` is sampled as a ``clk`` signal, so a tick from another domain must be synchronized to ``clk`` before the pin.
 
@@ -79,7 +80,7 @@ Ports                                                           Budget        As
 ``scan_en``, ``test_mode``                                      static        held at 0 in ``func`` and at 1 in ``shift``
 ==============================================================  ============  ====================================================
 
-The block meets these budgets with the skew of its port registers counted (port skew of ``clk`` 0.130 ns at the slow corner, run 13). The chip must meet its own side of each budget from the same mean clock arrival.
+The block meets these budgets with the skew of its port registers counted (port skew of ``clk`` 0.217 ns at the slow corner, run 17). The chip must meet its own side of each budget from the same mean clock arrival.
 
 5. Resets
 =========
@@ -100,7 +101,7 @@ VSS     TopMetal2, x = 0.48     13     2.20          y = 16.28 to 923.48,
         to 3,980.64 um                               every 75.6 um
 ======  ======================  =====  ============  =========================
 
-The chip grid connects to these straps from above or at their ends. The static IR drop limit of 3% per rail is shared between the levels, 2.0% for the top and 1.0% for each tile. The measured drop from the TopMetal2 pins to the cells is 0.178% at the top and 0.063% in a tile, 0.242% in all (run 13), fed from every strap, and the chip adds its own drop up to the straps. The workload power at the typical corner is 31.36 mW by the sign-off command (run 13), of which the clock takes 15.60 mW and the SRAMs 8.78 mW, and the hand-off set gives it at the slow corner as well.
+The chip grid connects to these straps from above or at their ends. The static IR drop limit of 3% per rail is shared between the levels, 2.0% for the top and 1.0% for each tile. The measured drop from the TopMetal2 pins to the cells is 0.160% at the top and 0.063% in a tile, 0.223% in all (run 17), fed from every strap, and the chip adds its own drop up to the straps. The workload power at the typical corner is 27.75 mW by the sign-off command (run 17), of which the clock takes 12.08 mW and the SRAMs 8.70 mW, and the hand-off set gives it at the slow corner as well.
 
 7. Scan
 =======
@@ -145,15 +146,12 @@ File                          Contents
 
 The kit characterizes the SRAM macros at its fast corner at 1.32 V and -55 C, and the block's fast views use those models with the standard cells at 1.32 V and -40 C. Instance names of the top hold slashes, so its SPEF states a bar (``|``) as the hierarchy divider, and a reader must use the divider that the file states. The constraint files in constraints/ source the sign-off command's helper procedures, while the resolved files of the hand-off set read on their own.
 
-9. Open items and known limits of release 1.0
+9. Open items and known limits of release 1.1
 =============================================
 
-Release 1.0 is signed off at both levels (run 13, ``SIGNOFF PASS``). Its known limits are listed below.
+Release 1.1 is signed off at both levels (run 17, ``signoff run --release``). Its known limits are listed below.
 
-- The ``clk`` insertion delay is long (mean 4.17 ns at the slow corner) and the skew across the hierarchy is 0.597 ns against 0.7 ns. The planned trunk tree reached 0.446 ns at global route (run 10), but its repair rounds stalled in detailed routing (run 12), so it is not in this release.
-- The top's setup slack is +0.047 ns and its hold slack +0.051 ns at sign-off.
-- Three chains of the tree builder's delay buffers (7 cells) drive nothing.
+- The top's setup slack is +0.065 ns and its hold slack +0.050 ns at sign-off, and the port skew of ``clk`` is 0.217 ns.
 - The seven bits ``src_data[30:24]`` are unused and drive nothing inside the block.
-- The tile's abstract in the flow has no antenna figures, so the top places a diode beside each tile input. The hand-off abstracts carry the figures.
 - The SRAMs have no BIST access, and the block has no memory test.
 - Figures at the typical corner rest on the kit's typical models, and the fast views use the SRAMs' -55 C models.

@@ -251,7 +251,7 @@ Stage            Channel  Tiles        Farthest feeder x  Stage x       Each hop
 
 ``clk`` enters on the south edge at the hub, and one tree serves the whole hierarchy. A root buffer beside the port drives two parts. The trunk carries the clock along the channels to one tap beside each tile's clock pin, and the register tree clocks the top's own registers. Every tile holds about 1.16 ns of clock tree behind its pin, so its pin must be reached that much ahead of the top's registers. The trunk reaches the taps in under 0.8 ns, so no delay waits for the tiles at the root of the register tree, and short strings on the tile branches make up the difference. ``pclk`` enters on the west edge and has its own small tree in the APB block.
 
-The flow builds this plan from run 14 on, and run 16 took it to sign-off. Release 1.0 (run 11) took the tree builder's tree, in which the tile pins sat on the builder's macro tree and a string of 17 sg13g2_buf_16 (1.7 ns) at the root of the register tree waited for them. Its register mean was 4.17 ns and its skew across the hierarchy 0.597 ns at the slow corner.
+The flow builds this plan from run 14 on, and release 1.1 (run 17) is built to it. Release 1.0 (run 11) took the tree builder's tree, in which the tile pins sat on the builder's macro tree and a string of 17 sg13g2_buf_16 (1.7 ns) at the root of the register tree waited for them. Its register mean was 4.17 ns and its skew across the hierarchy 0.597 ns at the slow corner.
 
 10.1 Sink groups
 ----------------

@@ -26,6 +26,8 @@ Run    Level       Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC  
 15     lisbon_nse  route           n/a        n/a        n/a     0         n/a    n/a          run16_release_1_1.rst
 16     nse_tile    sign-off        +0.145     0.00       +0.075  0         0      164,390      run16_release_1_1.rst
 16     lisbon_nse  sign-off        +0.082     0.00       +0.043  0         0      2,798,000    run16_release_1_1.rst
+17     nse_tile    sign-off        +0.145     0.00       +0.075  0         0      164,390      run16_release_1_1.rst
+17     lisbon_nse  sign-off        +0.065     0.00       +0.050  0         0      2,798,942    run16_release_1_1.rst
 =====  ==========  ==============  =========  =========  ======  ========  =====  ===========  =================================
 
 Area is the cell area of the tile, and at the top the cell and macro area over the core, as the placer reports it.

@@ -1,6 +1,6 @@
-=====================================
-Run 16: release 1.1 built by make
-=====================================
+=============================================
+Runs 16 and 17: release 1.1 built by make
+=============================================
 
 Run 16 built both levels by ``make`` from an empty build folder with the planned clock tree of the specification (section 10), the estimate and repair changes of run 14, and the trunk at the default rule. It ran ``FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record`` in a clean clone. Two runs before it, and one stop of its own, shaped the flow that it ends with.
 
@@ -90,3 +90,31 @@ Cells that drive nothing                    191             0               0
 ==========================================  ==============  ==============  ==============
 
 The tile came out at +0.145 ns of setup and +0.075 ns of hold (run 13: +0.134 and +0.079 ns), with 1.134 mW of workload power. The planned tree is better than release 1.0's on power, skew, insertion and setup. Its hold slack is 8 ps less, under the aim, and its clock slew and port skew rose, though both stay inside their limits. Since the release is taken only with no timing lost, run 16's layout is not released.
+
+5. Run 17: the hold stage
+=========================
+
+A stage of its own now follows the repair rounds (``flow/lisbon_nse/hold.tcl``, commit b09290d). It extracts the rounds' result, reads the SDC after the parasitics, repairs hold alone with a margin of 0.07 ns and ``scan_en`` free, and routes the changed nets. Run 17 is run 16's build folder, copied after the repair rounds into a clean clone of that commit, with ``FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record``. Make ran the new stage and everything after it: the top's final stage, GDS and views, both sign-off runs and the own checks. The hold stage took 450 s and 3.2 GB. It found 56 endpoints under the margin and inserted 55 hold buffers, routed 207 nets again in 2 min 3 s (0 markers), and needed 8 more diodes, none after the route.
+
+The top's sign-off passed 30 checks and failed only ``rebuilt``, because the committed top views were run 16's. They were replaced by run 17's (commit c8e89c9), and ``signoff run --release`` then judged both levels, as section 6 gives. The top's figures are given below.
+
+==========================================  ==============  ==============  ==============
+Figure                                      Run 13 (1.0)    Run 16          Run 17 (1.1)
+==========================================  ==============  ==============  ==============
+Setup, slow                                 +0.047 ns       +0.082 ns       +0.065 ns
+Hold, fast, ``func``                        +0.051 ns       +0.043 ns       +0.050 ns
+Hold, fast, ``shift``                       +0.051 ns       +0.043 ns       +0.070 ns
+Mean ``clk`` arrival, slow                  4.172 ns        2.320 ns        2.320 ns
+Skew across the hierarchy, slow and fast    0.597, 0.359    0.485, 0.252    0.485, 0.253
+Clock slew, typical                         100 ps          118 ps          118 ps
+Port skew of ``clk``                        0.130 ns        0.216 ns        0.217 ns
+Power, workload, typical                    31.36 mW        27.75 mW        27.75 mW
+Clock power, workload, typical              15.60 mW        12.08 mW        12.08 mW
+IR drop, worst rail                         0.178%          0.160%          0.160%
+Placed cells (without fill)                 22,887          21,043          21,106
+Diodes at the top                           1,508           730             738
+==========================================  ==============  ==============  ==============
+
+The worst setup path of run 17 runs from ``u_apb/u_slave/req_addr[2]`` to ``u_apb/u_bank/rsp_rdata[1]``, and the worst hold path from ``g_bcast[3].u_bcast/mem_wdata_out[11]`` into the input of ``g_coef[3].u_coef/u_macro``. Both are in ``runs/excerpts/lisbon_nse_release_1_1_*.txt``, and the tile's in ``runs/excerpts/nse_tile_release_1_1_*.txt``. The hold buffers took 17 ps of setup. Functional hold is +0.050 ns, at the aim and 0.9 ps under release 1.0's +0.051 ns, while setup is 18 ps better and shift hold 19 ps better. Release 1.1 takes run 17's layout with that loss of 0.9 ps stated, and the missed aims are listed in the README.
+
+@SEC6@

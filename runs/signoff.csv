@@ -1,19 +1,19 @@
 name,figure,value
 lisbon_nse,bench_macs_per_cycle,24
 lisbon_nse,bench_step_cycles,118
-lisbon_nse,cell_area_um2,467856
+lisbon_nse,cell_area_um2,468797
 lisbon_nse,core_area_um2,3.92675e+06
 lisbon_nse,die_area_um2,3.95779e+06
 lisbon_nse,excepted_endpoints,3522
 lisbon_nse,exceptions,20
-lisbon_nse,hold_slack_ns,0.042926
+lisbon_nse,hold_slack_ns,0.05035
 lisbon_nse,max_delays_ns,67.14
 lisbon_nse,period_ns,7.14
-lisbon_nse,power_mw,27.7462
-lisbon_nse,setup_slack_ns,0.082171
+lisbon_nse,power_mw,27.7479
+lisbon_nse,setup_slack_ns,0.064779
 lisbon_nse,synth_cells,15330
 lisbon_nse,timed_endpoints,21161
-lisbon_nse,wire_length_um,2.54926e+06
+lisbon_nse,wire_length_um,2.5504e+06
 nse_tile,bench_macs_per_cycle,24
 nse_tile,bench_step_cycles,118
 nse_tile,cell_area_um2,164390
