@@ -117,4 +117,12 @@ Diodes at the top                           1,508           730             738
 
 The worst setup path of run 17 runs from ``u_apb/u_slave/req_addr[2]`` to ``u_apb/u_bank/rsp_rdata[1]``, and the worst hold path from ``g_bcast[3].u_bcast/mem_wdata_out[11]`` into the input of ``g_coef[3].u_coef/u_macro``. Both are in ``runs/excerpts/lisbon_nse_release_1_1_*.txt``, and the tile's in ``runs/excerpts/nse_tile_release_1_1_*.txt``. The hold buffers took 17 ps of setup. Functional hold is +0.050 ns, at the aim and 0.9 ps under release 1.0's +0.051 ns, while setup is 18 ps better and shift hold 19 ps better. Release 1.1 takes run 17's layout with that loss of 0.9 ps stated, and the missed aims are listed in the README.
 
-@SEC6@
+6. Release
+==========
+
+With run 17's views committed, ``signoff run --release`` passed at both levels on run 17's layout, the tile first and the top after it::
+
+    SIGNOFF PASS nse_tile: 30 passed; not applicable: frozen, macros, levels, faults
+    SIGNOFF PASS lisbon_nse: 32 passed; not applicable: frozen, faults
+
+The committed views matched the rebuilt ones and the recorded figures the measured ones at both levels. The pending list was empty. ``make handoff`` was started on run 17's layout, but its gate-level workload simulation was still compiling when this record was written, so the hand-off set of release 1.1 is not checked here.

@@ -4,19 +4,17 @@ LISBON-NSE is the network solver of a real-time grid simulator, hardened on IHP 
 
 ![Routed top level](doc/images/lisbon_nse_routed.png)
 
-The picture shows the routed top of run 16, built with the planned clock tree (release 1.0's layout of run 11 has the same floorplan): the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3.
+The picture shows the routed top of run 17, the layout of release 1.1: the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3.
 
 ## Status
 
-Release 1.0 is signed off at both levels. `make signoff` on commit 0a21cf7 (run 13, with `--record`) gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed` on the layout of run 11, which `make` built from an empty build folder in one session with the flow of commit 1279efa, the ECO rounds of the top included (`runs/run11_scripted_rebuild.rst`). The layout stages of the two commits are the same in content; run 13 rewrote only the top's views, whose script now leaves the SDC's driving cell off the clock ports. The project's own checks passed on that layout: the four-state check, the gated share, the scan shift of all 2 and 16 chains, both floorplan checks, flat timing of the stall and broadcast paths (66 groups) with a skew across the hierarchy of 0.597 ns, and the summed IR drop. `signoff/pending` is empty. The figures below come from run 13 unless another run is named.
+Release 1.1 is signed off at both levels and tagged `v1.1`. Its layout is that of run 17: run 16 built both levels by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` from an empty build folder with the planned clock tree of the specification (section 10), and run 17 added the hold stage after the repair rounds by the same command in a copy of that build folder (flow of commit b09290d, `runs/run16_release_1_1.rst`). Run 17's sign-off gave `SIGNOFF PASS nse_tile: 29 passed` and failed the top only on `rebuilt`, since the committed top views were run 16's; with run 17's views committed (commit c8e89c9), `signoff run --release` gave `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed`. The project's own checks passed on run 17's layout: the four-state check, the gated share (99.9%), the scan shift of all 2 and 16 chains, both floorplan checks, flat timing of the stall and broadcast paths (66 checks) with a skew across the hierarchy of 0.485 ns, and the summed IR drop (0.223%). `signoff/pending` is empty. The figures below come from run 17 unless another run is named.
 
-RTL freeze stands: the RTL is as of commit 2d74060, and the die is 3,981.12 x 994.14 um with a core of 3,980.16 x 986.58 um. After the freeze the testbench gained the tests of the verification gaps, and the interface specification settled two rules against the RTL (commit b450fe4).
+Release 1.0 (run 11, the tree builder's clock tree) stays buildable from commit 0778427, tagged `v1.0`.
 
-Work on release 1.1 is under way and not yet released. Run 16 built both levels by `make` from an empty build folder with the planned clock tree of the specification (section 10) and the flow changes of runs 14 to 16 (`runs/run16_release_1_1.rst`). It gave `SIGNOFF PASS nse_tile: 29 passed` and `SIGNOFF OPEN lisbon_nse` with only the committed top views open, and every own check passed, but the top's hold slack came out at +0.043 ns against release 1.0's +0.051 ns, so its layout is not released. Its figures are in the section below. The flow now repairs hold once more after the repair rounds (commit b09290d), and run 17 takes that stage to sign-off.
+RTL freeze stands: the RTL is as of commit 2d74060, and the die is 3,981.12 x 994.14 um with a core of 3,980.16 x 986.58 um. The testbench is as released with 1.0.
 
-Release 1.0 stays buildable from commit 0778427, tagged `v1.0`. The committed views of both levels are run 16's, as the current flow builds them.
-
-Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4), the testbench of twelve runs, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the ECO as one scripted stage, sign-off of both levels, the committed views with their comparison at sign-off, the hand-off set (`make handoff`) and the integration notes (`doc/integration.rst`). Open: release 1.1 with the planned clock tree (runs 14 to 17), and the items under Weaknesses.
+Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4), the testbench of twelve runs, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the ECO and the hold stage as scripted stages, the planned clock tree, sign-off of both levels, the committed views with their comparison at sign-off, the hand-off set (`make handoff`) and the integration notes (`doc/integration.rst`). Open: the aims of release 1.1 that were missed (section Release 1.1) and the items under Weaknesses.
 
 ## Targets and results
 
@@ -24,24 +22,24 @@ The table below holds each target of the hand-off sheet against the measured res
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.134 ns; top +0.047 ns | sign-off, run 13 |
-| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.079 ns; top +0.051 ns, in both modes | sign-off, run 13 |
-| `pclk` | 20 ns, asynchronous | met, with the request and response bounds of one `clk` period | sign-off, run 13 |
-| Scan shift | 25 MHz | met in mode `shift` at both levels (top setup +24.3 ns) | sign-off, run 13 |
-| Setup and hold uncertainty | 0.21 ns, 0.05 ns | in every SDC, held by the check `sdc` | sign-off, run 13 |
-| Skew within `clk`, across the hierarchy | 0.7 ns | 0.597 ns slow, 0.359 ns fast, over 9,194 registers | `scripts/flat_timing.tcl`, run 13 |
-| Clock slew | 150 ps | tile 43 ps, top 100 ps | sign-off, run 13 |
-| Port budgets | as locked | met at both levels; port skew tile 0.122 ns, top 0.130 ns | sign-off, run 13 |
-| Outline | 4:1 | 3,981 x 994 um (4.005:1) | floorplan check, run 13 |
-| Tile utilization at start | 58% | 57.8% | floorplan check, run 13 |
-| Channels between tiles | at most 25 um | 24.96 um | floorplan check, run 13 |
-| Pin edges and routing layers | as specified | held by `scripts/check_floorplan.tcl` | run 13 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.063%, top 0.178%, sum 0.242% | sign-off and `scripts/ir_sum.py`, run 13 |
-| Tile flops behind clock gates | at least 85% | 99.9% (851 of 852) | `scripts/gated_share.py`, run 13 |
+| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.145 ns; top +0.065 ns | sign-off, run 17 |
+| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.075 ns; top +0.050 ns (`func`), +0.070 ns (`shift`) | sign-off, run 17 |
+| `pclk` | 20 ns, asynchronous | met, with the request and response bounds of one `clk` period | sign-off, run 17 |
+| Scan shift | 25 MHz | met in mode `shift` at both levels (top setup +24.5 ns) | sign-off, run 17 |
+| Setup and hold uncertainty | 0.21 ns, 0.05 ns | in every SDC, held by the check `sdc` | sign-off, run 17 |
+| Skew within `clk`, across the hierarchy | 0.7 ns | 0.485 ns slow, 0.253 ns fast, over 9,194 registers | `scripts/flat_timing.tcl`, run 17 |
+| Clock slew | 150 ps | tile 43 ps, top 118 ps | sign-off, run 17 |
+| Port budgets | as locked | met at both levels; port skew tile 0.121 ns, top 0.217 ns | sign-off, run 17 |
+| Outline | 4:1 | 3,981 x 994 um (4.005:1) | floorplan check, run 17 |
+| Tile utilization at start | 58% | 57.8% | floorplan check, run 17 |
+| Channels between tiles | at most 25 um | 24.96 um | floorplan check, run 17 |
+| Pin edges and routing layers | as specified | held by `scripts/check_floorplan.tcl` | run 17 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.063%, top 0.160%, sum 0.223% | sign-off and `scripts/ir_sum.py`, run 17 |
+| Tile flops behind clock gates | at least 85% | 99.9% (851 of 852) | `scripts/gated_share.py`, run 17 |
 | `FIGURE step_cycles` | at most 140 | 118 | bench, workload run |
 | `FIGURE macs_per_cycle` | at least 24 | 24 | bench, workload run |
-| Power, workload, typical | not set | 31.36 mW (clock 15.60 mW, SRAMs 8.78 mW) | sign-off, run 13 |
-| Cells | about 104,000 placed (tile 15,000, top 14,000) | 95,365 standard cells placed (tile 12,331, top 21,379); 77,826 logic cells (`all_levels_cells`) | `scripts/cell_counts.tcl`, run 11 |
+| Power, workload, typical | not set | 27.75 mW (clock 12.08 mW, SRAMs 8.70 mW) | sign-off, run 17 |
+| Cells | about 104,000 placed (tile 15,000, top 14,000) | 95,365 standard cells placed in release 1.0 (tile 12,331, top 21,379); 77,826 logic cells (`all_levels_cells`, unchanged in run 17) | `scripts/cell_counts.tcl`, run 11 |
 
 The planned size is corrected to the measured one in the specification (section 13): the design is neither padded nor cut.
 
@@ -55,24 +53,31 @@ Release 1.0 is the layout of run 11 at commit 5cc89ce. `signoff run --release` p
 
 Its known limits are those under Weaknesses below and in the integration notes, section 9. The main ones are the long `clk` insertion (4.17 ns at the slow corner) with a skew across the hierarchy of 0.597 ns, the thin setup and hold margins of the top, and the planned trunk tree that is not yet built.
 
-## Release 1.1 candidate (run 16)
+## Release 1.1
 
-Run 16's layout has the planned clock tree: a trunk of `sg13g2_buf_16` at the default rule from a root at the `clk` pin to a tap beside each tile, and a register tree of `sg13g2_buf_4` to `sg13g2_buf_16` 300 um apart without the root string. Global route and route estimate with layer capacitance fitted to the extracted top and the corner scale, the repair rounds time each mode at its own clock, no cell drives nothing, and the tile's views carry antenna figures. Its top figures against release 1.0 are given below, at the slow corner unless stated.
+Release 1.1 is the layout of run 17, tagged `v1.1`. It changes the following since release 1.0.
 
-| Aim | Release 1.0 (run 13) | Run 16 | Met |
+- The top's clock tree follows the specification (section 10): a trunk of `sg13g2_buf_16` at the default rule from a root at the `clk` pin to a tap beside each tile, a register tree of `sg13g2_buf_4` to `sg13g2_buf_16` 300 um apart without the root string, short strings at the tile pins, and a balance in a 0.45 ns window in the clock tree stage and in the repair rounds. The trunk's double-spacing rule was dropped, because it held the detailed router on one worker for half an hour (runs 12 and 15), and the trunk's buffers are fixed once placed.
+- Global route and route estimate with layer capacitance fitted to the extracted top and the corner scale. The kit's Metal5 figure was less than half the extracted one, which made run 11's route stage read setup 2.3 ns worse than global route (run 14). The route stage repairs twice with margins.
+- The repair rounds repair setup in the functional mode only, read both modes at their own clocks for the stop rule in sessions that read the SDC after the parasitics, read the SDC again after every extraction, and keep each detailed route's input database. A hold stage follows them (run 17).
+- Neither level's tree builder adds dummy loads, clock buffers that drive nothing are removed after every balance, and the final stage of both levels fails on a cell that drives nothing (release 1.0 had 191 at the top and 27 in the tile, release 1.1 has none).
+- The tile's views carry antenna figures, so the top no longer places a diode at every tile pin (1,508 diodes at the top in release 1.0, 738 in release 1.1).
+- The views of both levels in `views/` and the hand-off set of `make handoff` come from run 17 (the hand-off set of run 17 was being rebuilt when these notes were written; its workload simulation had not finished, so release 1.0's hand-off figures are the last checked ones).
+
+The aims of the release against release 1.0 are given below, at the slow corner unless stated.
+
+| Aim | Release 1.0 (run 13) | Release 1.1 (run 17) | Met |
 |---|---|---|---|
 | Mean `clk` arrival at the top's registers, at most 2.5 ns | 4.17 ns | 2.32 ns | yes |
 | Skew across the hierarchy, at most 0.5 ns | 0.597 ns | 0.485 ns | yes |
 | Clock power, workload, typical, at least 20% below 15.60 mW | 15.60 mW | 12.08 mW (-22.6%) | yes |
-| Top setup slack, at least +0.10 ns | +0.047 ns | +0.082 ns | no |
-| Top hold slack, fast, both modes, at least +0.05 ns | +0.051 ns | +0.043 ns | no |
+| Top setup slack, at least +0.10 ns | +0.047 ns | +0.065 ns | no |
+| Top hold slack, fast, both modes, at least +0.05 ns | +0.051, +0.051 ns | +0.050, +0.070 ns | yes, 0.9 ps under release 1.0 in `func` |
 | Clock slew, typical, held | 100 ps | 118 ps | under the 150 ps limit, but higher |
 | Repair rounds with real work, at most 3 | 7 (3,067 s) | 4 of 7 (3,039 s) | no |
 | Route stage's extracted setup within 0.3 ns of global route's | -2.29 against -0.11 ns | +0.11 against -0.00 ns | yes |
-| Cells that drive nothing | 191 | 0 | yes |
-| Diodes at the top | 1,508 | 730 | n/a |
 
-The sources are the sign-off command (run 16), `scripts/flat_timing.tcl` for the skew, and the stages' own reports for the route stage and the rounds (`runs/run14_trunk_repair_rounds.rst`, `runs/run16_release_1_1.rst`). Three trials of the register tree for the insertion aim are in run 14's record, section 5. The worst setup path runs from `u_seq/stall_copy` to the stall copy of broadcast stage 3, and hold is limited by the last round's clock edit after its extraction.
+The sources are the sign-off command, `scripts/flat_timing.tcl` for the skew, and the stages' own reports for the route stage and the rounds (runs 14, 16 and 17). Setup misses its aim after one attempt in the flow as it stands: the worst path runs from `u_apb/u_slave/req_addr[2]` to `u_apb/u_bank/rsp_rdata[1]`, and the hold stage took 17 ps of it (run 16 reached +0.082 ns). The repair rounds miss their aim because round 1's balance of 404 buffers left 0.5 ns of setup to recover in rounds 2 to 4. Three trials of the register tree for the insertion aim are in run 14's record, section 5. The worst setup and hold paths of both levels are in `runs/excerpts/*_release_1_1_*.txt`.
 
 ## Verification
 
@@ -83,11 +88,12 @@ Weaknesses that are known and not yet answered:
 - Mutants that survive without failing the bars, each unreachable from the ports: the lost resets of the tile's first valid flop and of its reset retiming flop (stale flags only touch the accumulator and result registers, which the next pass overwrites before any readout, also after a reset with the clock stopped), and `~mem_target[3]` stuck at 1 in `coef_req` (a history request then changes only broadcast-stage registers and the pins of disabled coefficient macros). The top's draw also leaves a clock-gate pin inversion in a tile lane, the lost reset of the request synchronizer and `b_men` of a history macro stuck at 1. The mutants of the sticky bit, of `prdata` outside completing cycles and of `u_seq.xbar_idle` are now caught.
 - The `prdata` rule and the same-cycle APB and crossbar write to one history word were settled in the interface specification against the RTL, not the other way round.
 - RTL simulation does not model two synchronizers that resolve on different edges, so the cross-reset handshake cases rest on the structure and the crossing check.
-- The margins are thin: the top's setup slack is +0.047 ns and its hold slack +0.051 ns, and the skew across the hierarchy is 0.597 ns against 0.7 ns.
-- The `clk` insertion delay is 4.17 ns at the slow corner, because the tree builder waits for the tiles with a string of 17 `sg13g2_buf_16` at the register tree's root. The planned trunk tree is not in the release (runs 10 and 12).
-- Three chains of the tree builder's delay buffers (7 cells) drive nothing in the layout.
-- The ECO rounds time setup over both modes at the func clock, so from round 6 their worst path is a shift-only path from `scan_en` (-0.60 ns), which sign-off times at 40 ns; the stop rule reads that figure.
-- The tile's abstract in the flow has no antenna figures, so the top places a diode beside each tile input; the hand-off abstracts carry them.
+- The margins stay thin: the top's setup slack is +0.065 ns and its hold slack +0.050 ns at sign-off.
+- The route stage and the flow's stage reports before the repair rounds read the SDC before the parasitics, so their port paths count from a reference register chosen on estimated or missing wires. The repair rounds, the hold stage, the final stage and sign-off read it after them.
+- The repair rounds' stop rule ran all seven rounds of run 16, because each round changed one clock pin, although rounds 5 to 7 gained under 5 ps.
+- The detailed router's guides-tiles iteration can still spend minutes on one worker (7 min 19 s for the longest detailed route of run 16's rounds), and its cause inside the router is not known.
+- The fitted layer capacitance comes from run 11's extracted top and is not refitted as the layout changes.
+- The hold stage repeats three procedures of the repair rounds (extraction in a session of its own, net signatures, removal of changed wires) instead of sharing them, so that the rounds' script stayed unchanged for run 17.
 
 ## Building
 
@@ -98,7 +104,7 @@ The tools that the project needs are on the machine: OpenROAD-flow-scripts (synt
 | `make ci` | the test command: model tests, the testbench, mutants and coverage at both levels, the tile flow through placement, the early sign-off runs and the floorplan check |
 | `make model` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make tile-place`, `make top-place` | the flow of a level up to placement, stage by stage |
-| `make top-eco` | the ECO rounds on the routed top (`flow/lisbon_nse/eco.tcl`) |
+| `make top-eco`, `make top-hold` | the ECO rounds on the routed top (`flow/lisbon_nse/eco.tcl`) and the hold stage after them (`flow/lisbon_nse/hold.tcl`) |
 | `make top-views`, `make handoff` | the top's LEF and Liberty, and the hand-off set of both levels under `build/handoff` with a manifest (GDS, DEF, LEF with antenna figures, Liberty of three corners, logical and physical netlists, SPEF, resolved SDC, scan description and workload power) |
 | `make signoff` | every level from a clean checkout to GDS, ECO included, then the sign-off command and the project's own checks (`SIGNOFF_ARGS=--record` records the figures); pin the thread count with `FLOW_THREADS`, since runs repeat exactly only at a fixed count |
 
