@@ -62,7 +62,7 @@ Release 1.1 is the layout of run 17, tagged `v1.1`. It changes the following sin
 - The repair rounds repair setup in the functional mode only, read both modes at their own clocks for the stop rule in sessions that read the SDC after the parasitics, read the SDC again after every extraction, and keep each detailed route's input database. A hold stage follows them (run 17).
 - Neither level's tree builder adds dummy loads, clock buffers that drive nothing are removed after every balance, and the final stage of both levels fails on a cell that drives nothing (release 1.0 had 191 at the top and 27 in the tile, release 1.1 has none).
 - The tile's views carry antenna figures, so the top no longer places a diode at every tile pin (1,508 diodes at the top in release 1.0, 738 in release 1.1).
-- The views of both levels in `views/` and the hand-off set of `make handoff` come from run 17 (the hand-off set of run 17 was being rebuilt when these notes were written; its workload simulation had not finished, so release 1.0's hand-off figures are the last checked ones).
+- The views of both levels in `views/` and the hand-off set of `make handoff` come from run 17 (32 files checked against the manifest; workload power of the block 27.69 mW at the typical corner and 22.77 mW at the slow one, 58% of it in the clock trees, against 31.31 mW, 25.71 mW and 62% in release 1.0; `runs/excerpts/handoff_run17.txt`).
 
 The aims of the release against release 1.0 are given below, at the slow corner unless stated.
 
