@@ -300,6 +300,9 @@ top-image: $(TOP)/place.odb
 # Top level views and the hand-off set
 include flow/handoff.mk
 
+# Release 1.2 functional change
+include flow/rev1/rev1.mk
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
