@@ -5,7 +5,7 @@ LISBON-NSE design review
 1. Findings
 ===========
 
-The plan was reviewed twice. The first review (R1 to R16) worked concrete cases through the plan against the requirements: ordinary operation, limits, errors and mode changes, and the budgets. The second review (S1 to S6) worked cases through the fixed plan. Every finding comes with the case that fails, and each fix is now part of the LISBON-NSE specification. A finding is serious when its case gives wrong results, loses data or hangs the block, and minor otherwise. The findings are listed below, with the testbench run or flow run that covers each.
+The plan was reviewed twice. The first review (R1 to R16) worked concrete cases through the plan against the requirements: ordinary operation, limits, errors and mode changes, and the budgets. The second review (S1 to S6) worked cases through the fixed plan, and the plan of revision 1 (release 1.2, specification section 15) was worked through in the same way (C1 to C5). Every finding comes with the case that fails, and each fix is now part of the LISBON-NSE specification. A finding is serious when its case gives wrong results, loses data or hangs the block, and minor otherwise. The findings are listed below, with the testbench run or flow run that covers each.
 
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | ID  | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                 |
@@ -118,6 +118,34 @@ The plan was reviewed twice. The first review (R1 to R16) worked concrete cases 
 |     | second tick during a long stall was lost,    |          | at 7 sets TICK_OVERFLOW and clears RUN.      |                            |
 |     | and the solver stayed one step behind its    |          |                                              |                            |
 |     | source from then on.                         |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C1  | The read hold placed only at the macro pins. | Serious  | The hold gates apb_go itself, so that the    | collision (read data       |
+|     | Port B is not enabled, but read_apb and the  |          | port B enables, the clear of the pending     | against the model),        |
+|     | pending clear go on, so the APB read returns |          | read and the read tracking wait together.    | equivalence                |
+|     | the word left in the pin register by an      |          |                                              |                            |
+|     | earlier read.                                |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C2  | An APB write granted in the cycle before the | Serious  | The crossbar's APB write also waits while    | collision (solved steps    |
+|     | prefetch reads its word is made at the same  |          | the prefetch reads its word at the next      | against the model)         |
+|     | edge as the read, so the step takes an       |          | edge.                                        |                            |
+|     | undefined operand with no status bit set.    |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C3  | A check at the top ports cannot fail on      | Serious  | An assertion bound at both history macro     | collision on release 1.1   |
+|     | release 1.1, because the APB request crosses |          | wrappers: port A never writes and port B     | (fails) and on revision 1  |
+|     | a synchronizer that may take one edge more,  |          | never reads one word at one edge.            | (passes)                   |
+|     | so a read made in a write's cycle looks like |          |                                              |                            |
+|     | one made a cycle earlier.                    |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C4  | A compare on the APB request registers'      | Minor    | A compare at each macro's pins on the        | probes of the change       |
+|     | address loads the start of release 1.1's     |          | macro's own address nets, buffers at the     | stage, sign-off timing     |
+|     | worst path, and the two history macros stand |          | drivers of every far net that the change     |                            |
+|     | in different strips, so one compare in the   |          | reads, and each gated term gated where it is |                            |
+|     | hub reaches one macro across the die.        |          | made.                                        |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C5  | The longest wait of an APB read was given as | Minor    | The interface specification gives two cycles | collision (step end        |
+|     | one cycle. A step's last write of a word     |          | with the software rules held, one for each   | followed by a ring clear)  |
+|     | followed by the ring clear's first write of  |          | consecutive write otherwise.                 |                            |
+|     | it holds the read for two.                   |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 
 

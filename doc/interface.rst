@@ -105,7 +105,7 @@ The registers are 32 bits wide at byte addresses on ``paddr``. The APB is APB3 w
 =================  =================  =======  ============  ==================================================
 Address            Name               Access   Reset         Contents
 =================  =================  =======  ============  ==================================================
-0x0000             ID                 R        0x4E530004    0x4E530000 + ``LANES``, answered on ``pclk``
+0x0000             ID                 R        0x4E530104    device, revision and ``LANES``, answered on ``pclk``
 0x0004             CONTROL            RW       0x00000000    run bit
 0x0008             STATUS             R, W1C   0x00000000    run state, sticky errors, pending ticks
 0x000C             OVERRUN            R, WC    0x00000000    overrun count
@@ -128,6 +128,9 @@ The fields of every register are listed below.
 =================  =======  ===============  ======  ===================================================================
 Register           Bits     Field            Access  Meaning
 =================  =======  ===============  ======  ===================================================================
+ID                 31:16    DEVICE           R       0x4E53
+ID                 15:8     REVISION         R       0 in the layouts up to release 1.1, 1 in release 1.2
+ID                 7:0      LANES            R       lanes of a tile, 4
 CONTROL            0        RUN              RW      0 to 1 clears PENDING, STEP and MAX_STEP_CYCLES, zeroes the rings
                                                      and then sets RUNNING. 1 to 0 lets the step in progress complete.
                                                      Cleared by hardware on a tick overflow
@@ -178,7 +181,7 @@ Coefficient accesses go through the feeder of tile t, and history reads through 
 7. Where requests meet
 ======================
 
-Wherever two requests can meet on one address or resource, the outcome is given below. Where it says free, either order can occur, and a test must accept both.
+Wherever two requests can meet on one address or resource, the outcome is given below. From release 1.2, port A of a history macro never writes a word in the cycle in which port B reads the same word. Where it says free, either order can occur, and a test must accept both.
 
 +--------------------------------+------------------------------------------------------------------------------+
 | Requests                       | Outcome                                                                      |
@@ -204,9 +207,15 @@ Wherever two requests can meet on one address or resource, the outcome is given 
 | APB and the wave prefetch on   | The prefetch goes first, and the APB read waits until it has finished.       |
 | port B                         |                                                                              |
 +--------------------------------+------------------------------------------------------------------------------+
-| APB read and crossbar write on | The read data is not specified.                                              |
-| the same history word in one   |                                                                              |
-| cycle                          |                                                                              |
+| APB read and a port A write of | The read waits while port A writes the word, one cycle for each consecutive  |
+| the same history word in one   | write of it, and returns the word as written. With the software rules held   |
+| cycle                          | the wait is two cycles at most, a step's last write of the word followed by  |
+|                                | the ring clear's first. Up to release 1.1 the read data was not specified.   |
++--------------------------------+------------------------------------------------------------------------------+
+| APB write and the prefetch's   | The write waits while the prefetch reads the word, which takes one cycle, so |
+| read of the same history word  | the prefetch reads the old word whole and the APB value stands. The          |
+| in one cycle                   | crossbar's writes keep their priority over the APB write. Up to release 1.1  |
+|                                | the prefetch could read an undefined word in that cycle.                     |
 +--------------------------------+------------------------------------------------------------------------------+
 | APB and the ring clear         | An APB history write waits until the clear has ended, so its value stands.   |
 |                                | An APB history read returns either the old word or 0, which is free.         |

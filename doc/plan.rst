@@ -459,3 +459,69 @@ Figure                                Goal     Definition
 ====================================  =======  ===============================================================
 
 With ``LANES`` = 3 the second figure is 18, which would stand as a listed miss against the goal of 24. The sign-off command checks the testbench on RTL and netlists, equivalence, clock-domain crossings, timing in both modes at both corners, the power grid and the layout. The project's own scripts cover the rest. These are the flat timing of the stall and broadcast paths and of the tile port budgets (``scripts/flat_timing.tcl``), the floorplan and scan check (``scripts/check_floorplan.py``), a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and the count of gated tile flops. The results of every run are kept in runs/.
+
+15. Revision 1 (release 1.2)
+============================
+
+Revision 1 keeps the two ports of a history macro apart and gives the ID register a revision field (interface specification, sections 5 and 7). It is made as a functional change of release 1.1: the RTL, testbench, constraints and flow of release 1.1 stay as they are, so that ``make`` still builds release 1.1's top, and the change is a scripted stage on that top's signed-off database. The tile is not changed.
+
+15.1 Function
+-------------
+
+Port A of a history macro writes at the edge that follows the cycle in which the crossbar grants the write, from registered address and enable, and port B reads at the end of the cycle in which its enable is set. Two holds keep them off one word at one edge.
+
+==============  ============================================================================  ======================
+Hold            Term                                                                          Gates
+==============  ============================================================================  ======================
+APB read        ``write_hit[sel]``, with ``write_hit[m] = A_WEN & (A_ADDR == B_ADDR)``         ``apb_go`` of the
+                at the pins of macro m                                                        assembler
+APB write       ``fetch_next & ({ring_next, slot} == apb_addr)``, the prefetch's read of the  ``apb_go[m]`` of the
+                next cycle                                                                    crossbar
+==============  ============================================================================  ======================
+
+The read hold gates ``apb_go`` itself, so that the port B enables, the clear of the pending read and the read tracking wait together. A hold placed only at the macro pins would let the tracking take the word of a read that was never made. The prefetch keeps its priority over APB reads and the crossbar keeps its priority over APB writes. The write hold takes the current slot, since the slot changes only at a step start and no prefetch cycle meets one. The wrapper assertion of the testbench covers that case.
+
+An APB read waits one cycle for each consecutive port A write of its word. With the software rules of section 5.2 of the interface specification held, the longest run is two cycles: a step's last write of the word followed by the first write of the ring clear. An APB write waits one cycle, since the prefetch reads each word once. The ID register reads 0x4E530104 with ``LANES`` = 4, with the revision 1 in bits 15:8.
+
+15.2 Names
+----------
+
+Every file and stage of the change carries the name rev1. The top's repair rounds of release 1.1 (``flow/lisbon_nse/eco.tcl``, target ``top-eco``, database ``eco.odb``) are a stage of the release 1.1 flow and are a different thing.
+
+==========================================  ======================================================================
+Item                                        Contents
+==========================================  ======================================================================
+``eco/rev1_rtl.patch``                      the RTL change, ``patch -p1`` on release 1.1's ``rtl/``
+``eco/rev1_tb.patch``                       the testbench change on release 1.1's ``tb/``
+``eco/rev1_design.json``                    the design description of the patched sources
+``build/lisbon_nse_rev1/src/``              the patched copies, made by ``make rev1-sources``
+``build/lisbon_nse_rev1/synth/``            synthesis of the patched RTL with release 1.1's settings, for the
+                                            equivalence check
+``flow/rev1/change.tcl``                    the layout change, ``make rev1-change``, writes ``change.odb``
+``flow/rev1/final.tcl``                     database, DEF, netlist, parasitics and reports, ``make rev1-final``
+``signoff/lisbon_nse_rev1.toml``            the sign-off configuration, ``make rev1-signoff``
+==========================================  ======================================================================
+
+15.3 Layout
+-----------
+
+The change starts from release 1.1's final database. Its cells are listed below. History macro 0 stands in the north strip east of the hub and macro 1 in the south strip west of it, so each macro's compare is placed at its own pins and reads the macro's own address nets. The APB request registers, whose address bits start release 1.1's worst path, get no new load.
+
+======================  =====  ==============================================================================
+Group                   Cells  Placement
+======================  =====  ==============================================================================
+Write hit, macro 0      11     8 XOR2, 2 NOR4 and an AND3 at the pins of macro 0
+Write hit, macro 1      11     the same at the pins of macro 1
+Read hold               9      a MUX2 and an OR2 at ``apb_go`` (north half of the hub), an AND4 of macro 0's
+                               compare terms and a NOR2B at the branch of port B enable 0 to the macro, a
+                               NOR2B at port B enable 1, and an AND2, a NOR2B, an AOI22 and a NAND2B at the
+                               pending flag's D pin (south half)
+Write hold              13     2 XNOR2 and an AND3 of the ring part beside the prefetch's registers, 6 XOR2, a
+                               NOR4 and a NOR2 of the slot part at the crossbar's ``apb_addr`` registers, an
+                               AND3 and a NOR2B at the crossbar's pending flag
+Branch buffers          10     at the drivers of the release's nets that a far new cell reads: the 6 slot
+                               bits, ``apb_addr[7:6]``, the macro select, and an inverter of the prefetch flag
+ID revision             1      a NAND2B at bit 8 of ``prdata``
+======================  =====  ==============================================================================
+
+Each new cell goes to the centre of the pins it connects, or next to the pin it serves, and the legalizer moves only new cells into free sites. No cell of release 1.1 is moved, resized or removed, and the clock tree is untouched. The resizer then buffers the nets that the new cells drive where they break a design rule on placement estimates, with every other net and cell held, and the touched nets are routed again while the router keeps every other wire. The counts of the plan bound the change in the sign-off configuration (cells added, removed and moved, nets rerouted).

@@ -22,7 +22,8 @@ reason = "the change adds cells in free sites and reroutes only the nets it touc
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["build/lisbon_nse_rev1/src/tb/history_sram_model.sv"]
 
 # Solver tile, hardened on its own, with the views and the sign-off run of
 # its routed layout
@@ -135,12 +136,13 @@ built     = "build/lisbon_nse_rev1/views/lisbon_nse.lef"
 committed = "views/lisbon_nse_rev1/lisbon_nse_*.lib"
 built     = "build/lisbon_nse_rev1/views/lisbon_nse_*.lib"
 
-# Size of the change, from its plan: 53 cells of logic and branch buffers,
-# up to 17 repair buffers and diodes, no start cell removed or moved, and
-# the 116 nets that the plan touches with room for the repair's nets
+# Size of the change, from its plan: 55 cells of logic and branch buffers,
+# up to 25 buffers of the design-rule repair and diodes, no start cell
+# removed or moved, and the 130 nets that the plan touches with room for
+# the router's neighbours
 [[goal]]
 figure = "cells_added"
-max    = 70
+max    = 80
 
 [[goal]]
 figure = "cells_removed"
@@ -152,4 +154,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 160
+max    = 170

@@ -53,11 +53,11 @@ foreach macro {0 1} {
 
 # Prefetch of the next cycle: the next state of the prefetch flag and of the
 # ring count, and the slot, which is the step number. Every net of the
-# release that a new cell far from its driver reads gets a buffer at the
-# driver, so that the release's paths keep their load.
-set fetch_next [tap_buffer [pin_net $fetch_active D] rev1_fetch_next]
+# release that a new cell far from its driver reads gets a buffer or an
+# inverter at the driver, so that the release's paths keep their load.
+set fetch_next [pin_net $fetch_active D]
 foreach bit {0 1} {
-  set ring_next($bit) [tap_buffer [pin_net [register u_asm/fetch_ring\\\[$bit\\\]] D] rev1_ring_next$bit]
+  set ring_next($bit) [pin_net [register u_asm/fetch_ring\\\[$bit\\\]] D]
 }
 foreach bit {0 1 2 3 4 5} {
   set slot($bit) [tap_buffer [pin_net [register u_seq/prefetch_slot\\\[$bit\\\]] Q] rev1_slot$bit]
@@ -65,8 +65,11 @@ foreach bit {0 1 2 3 4 5} {
 
 # Crossbar: the pending APB write and its word
 set write_pending [register u_xbar/apb_pending]
-foreach bit {0 1 2 3 4 5 6 7} {
+foreach bit {0 1 2 3 4 5} {
   set write_addr($bit) [pin_net [register u_xbar/apb_addr\\\[$bit\\\]] Q]
+}
+foreach bit {6 7} {
+  set write_addr($bit) [tap_buffer [pin_net [register u_xbar/apb_addr\\\[$bit\\\]] Q] rev1_write_ring$bit]
 }
 
 # APB slave: bit 8 of the read data, and the ID read decode. _103_ is
@@ -83,11 +86,15 @@ check_id_decode $id_decode
 # write_hit = A_WEN & (A_ADDR == B_ADDR), next to the macro's pins
 foreach macro {0 1} {
   set prefix rev1_hit$macro
-  set sources {}
+  set pairs {}
   foreach bit {0 1 2 3 4 5 6 7} {
-    lappend sources $a_addr($macro,$bit) $b_addr($macro,$bit)
+    lappend pairs $a_addr($macro,$bit) $b_addr($macro,$bit)
   }
-  set write_hit($macro) [equal_compare $prefix $sources $a_wen($macro)]
+  set differences [compare_bits $prefix $pairs sg13g2_xor2_1]
+  set same($macro,0) [none_set ${prefix}_same0 [lrange $differences 0 3]]
+  set same($macro,1) [none_set ${prefix}_same1 [lrange $differences 4 7]]
+  set write_hit($macro) [add_gate sg13g2_and3_2 $prefix \
+    [list A $same($macro,0) B $same($macro,1) C $a_wen($macro)] X]
   anchor $prefix [$sram($macro) findITerm A_WEN]
 }
 
@@ -102,7 +109,8 @@ foreach macro {0 1} {
 # and the hit of macro 0 comes from the north strip.
 set select [tap_buffer [pin_net $read_select Q] rev1_read_select]
 set pending [pin_net $read_pending Q]
-set fetch [tap_buffer [pin_net $fetch_active Q] rev1_fetch]
+set idle [add_gate sg13g2_inv_2 rev1_fetch_idle [list A [pin_net $fetch_active Q]] Y]
+anchor rev1_fetch_idle [driver_iterm [pin_net $fetch_active Q]]
 
 # apb_go = pending & ~fetch & ~hold, from the release's NOR of fetch and
 # the inverted flag
@@ -117,10 +125,10 @@ move_pin $go_pin $go_blocked
 
 # Port B enable 0 = fetch | (pending & ~select & ~hit0): the release's enable
 # is cleared where the hit of macro 0 meets it outside a prefetch, at the
-# branch to the macro's pin
-set hit_idle [add_gate sg13g2_nor2b_1 rev1_port0_hold \
-  [list A $fetch B_N $write_hit(0)] Y]
-set enable0 [add_gate sg13g2_nor2b_1 rev1_port0_enable \
+# branch to the macro's pin, from the compare's own terms
+set hit_idle [add_gate sg13g2_and4_1 rev1_port0_hold \
+  [list A $same(0,0) B $same(0,1) C $a_wen(0) D $idle] X]
+set enable0 [add_gate sg13g2_nor2b_2 rev1_port0_enable \
   [list A $hit_idle B_N $port_enable(0)] Y]
 set pin_branch [load_toward $port_enable(0) [$sram(0) findITerm B_MEN] 3]
 anchor rev1_port0_hold $pin_branch
@@ -135,36 +143,50 @@ set pending1 [add_gate sg13g2_nor2b_1 rev1_port1_pending \
 anchor rev1_port1_pending $enable1_pin
 move_pin $enable1_pin $pending1
 
-# Next state = request | pending & (fetch | hold)
-set keep [next_state_load $read_pending 1]
-set hold_south [add_gate sg13g2_mux2_1 rev1_read_hold_south \
-  [list A0 $write_hit(0) A1 $write_hit(1) S $select] X]
-set fetch_pin [source_pin [$keep getInst] $fetch_active]
-set fetch_or_hold [add_gate sg13g2_or2_1 rev1_read_keep \
-  [list A [$fetch_pin getNet] B $hold_south] X]
-anchor rev1_read_hold_south $fetch_pin
-anchor rev1_read_keep $fetch_pin
-move_pin $fetch_pin $fetch_or_hold
+# Next state = release's next state | pending & hold, at the flag's D pin.
+# The select is merged with the flag ahead of the hits, which come late
+# from the macros: keep = D | (pending & sel & hit1) | (pending & ~sel & hit0)
+set pending_d [$read_pending findITerm D]
+set pending_sel1 [add_gate sg13g2_and2_1 rev1_read_pending1 [list A $pending B $select] X]
+set pending_sel0 [add_gate sg13g2_nor2b_1 rev1_read_pending0 [list A $select B_N $pending] Y]
+set held_n [add_gate sg13g2_a22oi_1 rev1_read_held \
+  [list A1 $pending_sel1 A2 $write_hit(1) B1 $pending_sel0 B2 $write_hit(0)] Y]
+set kept [add_gate sg13g2_nand2b_1 rev1_read_keep \
+  [list A_N [$pending_d getNet] B $held_n] Y]
+foreach name {rev1_read_pending1 rev1_read_pending0 rev1_read_held rev1_read_keep} {
+  anchor $name $pending_d
+}
+move_pin $pending_d $kept
 
 # -----------------------------------------------------------------------------
 # APB write hold in the crossbar
 # -----------------------------------------------------------------------------
 # A write granted in one cycle is made at the next edge, so it waits while
 # the prefetch reads its word at that edge:
-# write_hold = fetch_next & ({ring_next, slot} == apb_addr)
-set sources {}
+# write_hold = fetch_next & (ring_next == apb_addr[7:6]) & (slot == apb_addr[5:0])
+# The ring part is made beside the prefetch's registers, whose next state
+# comes late, and the slot part beside the crossbar's address registers.
+set ring_same [compare_bits rev1_ring [list $write_addr(6) $ring_next(0) $write_addr(7) $ring_next(1)] sg13g2_xnor2_1]
+set ring_hit [add_gate sg13g2_and3_2 rev1_ring_hit \
+  [list A [lindex $ring_same 0] B [lindex $ring_same 1] C $fetch_next] X]
+anchor rev1_ring_diff0 [driver_iterm $ring_next(0)]
+anchor rev1_ring_diff1 [driver_iterm $ring_next(1)]
+anchor rev1_ring_hit [driver_iterm $fetch_next]
+
+set pairs {}
 foreach bit {0 1 2 3 4 5} {
-  lappend sources $write_addr($bit) $slot($bit)
+  lappend pairs $write_addr($bit) $slot($bit)
+  anchor rev1_slot_diff$bit [driver_iterm $write_addr($bit)]
 }
-foreach bit {0 1} {
-  lappend sources $write_addr([expr {$bit + 6}]) $ring_next($bit)
-}
-set write_hold [equal_compare rev1_hold $sources $fetch_next]
-foreach bit {0 1 2 3 4 5 6 7} {
-  anchor rev1_hold_diff$bit [driver_iterm $write_addr($bit)]
-}
+set differences [compare_bits rev1_slot $pairs sg13g2_xor2_1]
+set slot_same0 [none_set rev1_slot_same0 [lrange $differences 0 3]]
+set slot_same1 [none_set rev1_slot_same1 [lrange $differences 4 5]]
+set write_hold [add_gate sg13g2_and3_2 rev1_hold \
+  [list A $slot_same0 B $slot_same1 C $ring_hit] X]
 set write_go [add_gate sg13g2_nor2b_1 rev1_write_go \
   [list A $write_hold B_N [pin_net $write_pending Q]] Y]
+anchor rev1_hold [driver_iterm [pin_net $write_pending Q]]
+anchor rev1_write_go [driver_iterm [pin_net $write_pending Q]]
 
 set keep [next_state_load $write_pending 2]
 move_logic_loads $write_pending $keep $write_go
@@ -185,8 +207,7 @@ move_pin $id_pin $id_next
 # Each new cell goes to the centre of the pins that it connects, inputs
 # first, and the legalizer moves only the new cells into free sites. The
 # resizer then sizes the new cells and buffers their nets to a sharp edge
-# on placement estimates, with every other net and cell dont_touch. Timing
-# is repaired on the routed and extracted change (repair.tcl).
+# on placement estimates, with every other net and cell dont_touch.
 source $platform_dir/setRC.tcl
 set_fitted_layer_rc {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -227,5 +248,4 @@ set antenna_nets [check_antennas -report_file $report_dir/11_antennas.rpt]
 count_route_markers $report_dir/11_route_drc.rpt $report_dir/11_route_drc_count.rpt $antenna_nets
 check_idle_cells $report_dir/11_idle_cells.rpt
 
-write_db $build_dir/change_route.odb
-write_change_cells $build_dir/change_cells.txt
+write_db $build_dir/change.odb

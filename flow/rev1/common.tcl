@@ -251,7 +251,7 @@ proc move_pin {iterm net} {
 
 # A buffer on a branch of a net, next to the net's driver
 proc tap_buffer {net name} {
-  set out [add_gate sg13g2_buf_2 $name [list A $net] X]
+  set out [add_gate sg13g2_buf_4 $name [list A $net] X]
   anchor $name [driver_iterm $net]
   return $out
 }
@@ -287,24 +287,28 @@ proc move_logic_loads {register keep net} {
   utl::info FLW 212 "[$register getName]: $moved loads on [$net getName]"
 }
 
-# A == B over pairs of nets, ANDed with an enable: an XOR for each pair, a
-# NOR4 for each four differences and an AND of the NOR4s with the enable
-proc equal_compare {prefix sources enable} {
-  set differences {}
+# One XOR or XNOR for each pair of nets
+proc compare_bits {prefix pairs master} {
+  set outputs {}
   set index 0
-  foreach {a b} $sources {
-    lappend differences [add_gate sg13g2_xor2_1 ${prefix}_diff$index [list A $a B $b] X]
+  foreach {a b} $pairs {
+    lappend outputs [add_gate $master ${prefix}_diff$index [list A $a B $b] [expr {[string match *xnor* $master] ? "Y" : "X"}]]
     incr index
   }
-  set same {}
-  foreach group {0 1} {
-    set pins {}
-    foreach pin {A B C D} net [lrange $differences [expr {4 * $group}] [expr {4 * $group + 3}]] {
+  return $outputs
+}
+
+# High when none of up to four nets is; these drive wires across the hub,
+# so they are of the stronger size
+proc none_set {name nets} {
+  set master [dict get {2 sg13g2_nor2_2 3 sg13g2_nor3_2 4 sg13g2_nor4_2} [llength $nets]]
+  set pins {}
+  foreach pin {A B C D} net $nets {
+    if {$net ne ""} {
       lappend pins $pin $net
     }
-    lappend same [add_gate sg13g2_nor4_1 ${prefix}_same$group $pins Y]
   }
-  return [add_gate sg13g2_and3_1 $prefix [list A [lindex $same 0] B [lindex $same 1] C $enable] X]
+  return [add_gate $master $name $pins Y]
 }
 
 # -----------------------------------------------------------------------------

@@ -58,18 +58,11 @@ $(REV1)/reports/11_0_probes_release.rpt: $(TOP)/final/final.odb $(call hashes,fl
 	$(OPENROAD) -exit -no_init flow/rev1/probes.tcl > $(REV1)/logs/probes_release.log 2>&1
 	@test -f $@
 
-$(REV1)/change_route.odb: $(TOP)/final/final.odb $(call hashes,flow/rev1/change.tcl) $(REV1_TCL)
+$(REV1)/change.odb: $(TOP)/final/final.odb $(call hashes,flow/rev1/change.tcl) $(REV1_TCL)
 	@mkdir -p $(REV1)/logs
 	rm -f $@
 	$(TIMED) $(REV1)/logs/change.time \
 	  $(OPENROAD) -exit -no_init flow/rev1/change.tcl > $(REV1)/logs/change.log 2>&1
-	@test -f $@
-
-# Timing repair of the routed change, as an ECO on its database
-$(REV1)/change.odb: $(REV1)/change_route.odb $(call hashes,flow/rev1/repair.tcl flow/extract.tcl) $(REV1_TCL)
-	rm -f $@
-	$(TIMED) $(REV1)/logs/repair.time \
-	  $(OPENROAD) -exit -no_init flow/rev1/repair.tcl > $(REV1)/logs/repair.log 2>&1
 	@test -f $@
 
 $(REV1)/final/final.odb: $(REV1)/change.odb $(call hashes,flow/rev1/final.tcl) $(REV1_TCL)
