@@ -269,7 +269,25 @@ $(TOP)/final/final.gds: $(TOP)/final/final.odb $(call hashes,flow/stream.py) $(w
 $(TOP)/images/final.png: $(TOP)/final/final.odb
 	$(call stage_image,lisbon_nse,$(TOP_LEFS),$(TOP)/final/final.odb,final,2000)
 
-.PHONY: top-cts top-groute top-route top-eco top-hold top-final top-final-image top-signoff
+# Hand-off views of the routed top, each corner in its own session
+HANDOFF_CORNERS  := slow typ fast
+TOP_ROUTED_VIEWS := $(TOP)/views/lisbon_nse.lef \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/lisbon_nse_$(corner).lib)
+TOP_VIEW_INPUTS  := $(TILE)/views/nse_tile.lef \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(TILE)/views/nse_tile_$(corner).lib) \
+                    $(call hashes,flow/lisbon_nse/views.tcl flow/lisbon_nse/settings.tcl flow/setup.tcl \
+                                  constraints/lisbon_nse_func.sdc)
+
+$(TOP_ROUTED_VIEWS) &: $(TOP)/final/final.odb $(TOP_VIEW_INPUTS)
+	@mkdir -p $(TOP)/views $(TOP)/logs
+	rm -f $(TOP_ROUTED_VIEWS)
+	for corner in $(HANDOFF_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init flow/lisbon_nse/views.tcl \
+	    > $(TOP)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	@for view in $(TOP_ROUTED_VIEWS); do test -f $$view || exit 1; done
+
+.PHONY: top-cts top-groute top-route top-eco top-hold top-final top-final-image top-views top-signoff
 top-cts:         $(TOP)/cts.odb
 top-groute:      $(TOP)/groute.odb
 top-route:       $(TOP)/route.odb
@@ -277,6 +295,7 @@ top-eco:         $(TOP)/eco.odb
 top-hold:        $(TOP)/hold.odb
 top-final:       $(TOP)/final/final.odb $(TOP)/final/final.gds
 top-final-image: $(TOP)/images/final.png
+top-views:       $(TOP_ROUTED_VIEWS)
 
 top-signoff: top-final top-views tile-signoff
 	$(SIGNOFF) run signoff/lisbon_nse.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS)
@@ -297,11 +316,11 @@ top-check: $(TOP)/place.odb
 top-image: $(TOP)/place.odb
 	$(call image,lisbon_nse,$(KIT_LEFS) $(SRAM_LEFS) $(TILE)/abstract/nse_tile.lef)
 
-# Top level views and the hand-off set
-include flow/handoff.mk
-
-# Release 1.2 functional change
+# Release 1.2 functional change, whose top is handed off
 include flow/rev1/rev1.mk
+
+# Hand-off set of both levels
+include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -331,8 +350,9 @@ SIGNED_TILE := $(BUILD)/signoff/nse_tile
 SIGNED_TOP  := $(BUILD)/signoff/lisbon_nse
 
 .PHONY: signoff own-checks
-signoff: tile-signoff top-signoff
+signoff: tile-signoff top-signoff rev1-signoff
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks-rev1
 
 # Flat timing reads the netlists and parasitics that the sign-off runs extracted.
 own-checks:

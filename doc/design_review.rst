@@ -130,10 +130,10 @@ The plan was reviewed twice. The first review (R1 to R16) worked concrete cases 
 |     | edge as the read, so the step takes an       |          | edge.                                        |                            |
 |     | undefined operand with no status bit set.    |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
-| C3  | A check at the top ports cannot fail on      | Serious  | An assertion bound at both history macro     | collision on release 1.1   |
-|     | release 1.1, because the APB request crosses |          | wrappers: port A never writes and port B     | (fails) and on revision 1  |
-|     | a synchronizer that may take one edge more,  |          | never reads one word at one edge.            | (passes)                   |
-|     | so a read made in a write's cycle looks like |          |                                              |                            |
+| C3  | A check at the top ports cannot fail on      | Serious  | A check at both history macros, in the       | collision on release 1.1   |
+|     | release 1.1, because the APB request crosses |          | testbench's own model of the two-port macro: | (fails) and on revision 1  |
+|     | a synchronizer that may take one edge more,  |          | port A never writes and port B never reads   | (passes)                   |
+|     | so a read made in a write's cycle looks like |          | one word at one edge.                        |                            |
 |     | one made a cycle earlier.                    |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | C4  | A compare on the APB request registers'      | Minor    | A compare at each macro's pins on the        | probes of the change       |
@@ -143,9 +143,11 @@ The plan was reviewed twice. The first review (R1 to R16) worked concrete cases 
 |     | hub reaches one macro across the die.        |          | made.                                        |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | C5  | The longest wait of an APB read was given as | Minor    | The interface specification gives two cycles | collision (step end        |
-|     | one cycle. A step's last write of a word     |          | with the software rules held, one for each   | followed by a ring clear)  |
-|     | followed by the ring clear's first write of  |          | consecutive write otherwise.                 |                            |
-|     | it holds the read for two.                   |          |                                              |                            |
+|     | one cycle. With the software rules held, a   |          | with the software rules held, one for each   | followed by a ring clear)  |
+|     | step's last write of a word can be followed  |          | consecutive write otherwise. The collision   |                            |
+|     | by the ring clear's first write of it, which |          | run measured one: the clear's first write    |                            |
+|     | holds the read for two.                      |          | came about five cycles after the step's      |                            |
+|     |                                              |          | last.                                        |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 
 

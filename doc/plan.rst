@@ -479,7 +479,7 @@ APB write       ``fetch_next & ({ring_next, slot} == apb_addr)``, the prefetch's
                 next cycle                                                                    crossbar
 ==============  ============================================================================  ======================
 
-The read hold gates ``apb_go`` itself, so that the port B enables, the clear of the pending read and the read tracking wait together. A hold placed only at the macro pins would let the tracking take the word of a read that was never made. The prefetch keeps its priority over APB reads and the crossbar keeps its priority over APB writes. The write hold takes the current slot, since the slot changes only at a step start and no prefetch cycle meets one. The wrapper assertion of the testbench covers that case.
+The read hold gates ``apb_go`` itself, so that the port B enables, the clear of the pending read and the read tracking wait together. A hold placed only at the macro pins would let the tracking take the word of a read that was never made. The prefetch keeps its priority over APB reads and the crossbar keeps its priority over APB writes. The write hold takes the current slot, since the slot changes only at a step start and no prefetch cycle meets one. The collision check of the testbench at both macros covers that case.
 
 An APB read waits one cycle for each consecutive port A write of its word. With the software rules of section 5.2 of the interface specification held, the longest run is two cycles: a step's last write of the word followed by the first write of the ring clear. An APB write waits one cycle, since the prefetch reads each word once. The ID register reads 0x4E530104 with ``LANES`` = 4, with the revision 1 in bits 15:8.
 
@@ -525,3 +525,10 @@ ID revision             1      a NAND2B at bit 8 of ``prdata``
 ======================  =====  ==============================================================================
 
 Each new cell goes to the centre of the pins it connects, or next to the pin it serves, and the legalizer moves only new cells into free sites. No cell of release 1.1 is moved, resized or removed, and the clock tree is untouched. The resizer then buffers the nets that the new cells drive where they break a design rule on placement estimates, with every other net and cell held, and the touched nets are routed again while the router keeps every other wire. The counts of the plan bound the change in the sign-off configuration (cells added, removed and moved, nets rerouted).
+
+15.4 Verification
+-----------------
+
+A check at the top ports cannot tell a read made in a write's cycle from one made a cycle earlier, because the APB request crosses a synchronizer that may take one edge more. The check therefore sits at both history macros. The testbench of revision 1 brings its own simulation model of the two-port macro (``tb/history_sram_model.sv``, written from the macro's datasheet behaviour, with the kit model's read behaviour), which the sign-off configuration names as the macro's model. At every rising edge the model fails the run when port A writes and port B reads one word, and it counts at its pins the reads that waited for a port A write of their word and the writes that waited for a prefetch read. The model is used in place of a bound assertion because a testbench must not reach inside the design, and sign-off refuses a ``bind`` as such a reach.
+
+The collision test runs after the ``apb_stall`` run. It aims APB history reads at words in the cycles in which the crossbar writes them (mid-traffic, fast and slow line ends, and a step's end followed by a ring clear) and APB history writes at words in the cycles in which the prefetch reads them, each swept over seven cycles of the request's start while the ``pclk`` phase drifts. Every read and every solved step is checked against the model, and the run fails when no read or no write was held. On release 1.1's RTL the run fails at its first collision (27 collisions when it is run past each error), and on revision 1 it passes.

@@ -1,37 +1,13 @@
 # -----------------------------------------------------------------------------
 # handoff.mk
-# Top level views and the hand-off set of both levels
+# Hand-off set of both levels
 # -----------------------------------------------------------------------------
 # The rules below expand the Makefile's folders and stamps as they are read,
-# so this file is included after them.
+# so this file is included after them. A change of the top that is handed
+# off sets the HANDOFF_ variables below ahead of it.
 ifeq ($(and $(BUILD),$(TILE),$(TOP),$(call hashes,Makefile)),)
 $(error flow/handoff.mk needs BUILD, TILE, TOP and hashes: include it after their definitions)
 endif
-
-HANDOFF_CORNERS := slow typ fast
-
-# -----------------------------------------------------------------------------
-# Top level views
-# -----------------------------------------------------------------------------
-TOP_ROUTED_VIEWS := $(TOP)/views/lisbon_nse.lef \
-                    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/lisbon_nse_$(corner).lib)
-TOP_VIEW_INPUTS  := $(TILE)/views/nse_tile.lef \
-                    $(foreach corner,$(HANDOFF_CORNERS),$(TILE)/views/nse_tile_$(corner).lib) \
-                    $(call hashes,flow/lisbon_nse/views.tcl flow/lisbon_nse/settings.tcl flow/setup.tcl \
-                                  constraints/lisbon_nse_func.sdc)
-
-# Each corner in its own session
-$(TOP_ROUTED_VIEWS) &: $(TOP)/final/final.odb $(TOP_VIEW_INPUTS)
-	@mkdir -p $(TOP)/views $(TOP)/logs
-	rm -f $(TOP_ROUTED_VIEWS)
-	for corner in $(HANDOFF_CORNERS); do \
-	  VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init flow/lisbon_nse/views.tcl \
-	    > $(TOP)/logs/views_$$corner.log 2>&1 || exit 1; \
-	done
-	@for view in $(TOP_ROUTED_VIEWS); do test -f $$view || exit 1; done
-
-.PHONY: top-views
-top-views: $(TOP_ROUTED_VIEWS)
 
 # -----------------------------------------------------------------------------
 # Hand-off set
@@ -39,6 +15,13 @@ top-views: $(TOP_ROUTED_VIEWS)
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_TCL  := $(OPENROAD) -exit -no_init
+
+# Top of the set and the bench of its workload run. The bench's stamp is
+# the hash of its sources, or the step that writes them into the build.
+HANDOFF_TOP         ?= $(TOP)
+HANDOFF_BENCH       ?= tb/lisbon_nse_tb.sv
+HANDOFF_MODELS      ?=
+HANDOFF_BENCH_STAMP ?= $(call hashes,$(HANDOFF_BENCH) $(HANDOFF_MODELS))
 
 # Files of one level: NAME
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v _physical.v _func.sdc _shift.sdc \
@@ -83,7 +66,7 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(2)/final/final.odb $(call h
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
 	rm -f $$@
 	for step in write check; do \
-	  SDC_STEP=$$$$step SDC_LEVEL=$(1) SDC_MODE=$$* SDC_BUILD=$(BUILD) SDC_OUT=$$@.new \
+	  SDC_STEP=$$$$step SDC_LEVEL=$(1) SDC_MODE=$$* SDC_BUILD=$(BUILD) SDC_FOLDER=$(2) SDC_OUT=$$@.new \
 	    SDC_TIMING=$(HANDOFF_WORK)/logs/$(1)_$$*.slack \
 	    $(HANDOFF_TCL) scripts/handoff/write_sdc.tcl > $(HANDOFF_WORK)/logs/$(1)_$$*_sdc_$$$$step.log 2>&1 || exit 1; \
 	done
@@ -98,7 +81,7 @@ $(HANDOFF)/$(1)/$(1)_scan.txt $(HANDOFF)/$(1)/$(1)_scan_order.txt &: $(HANDOFF)/
 endef
 
 $(eval $(call handoff_level,nse_tile,$(TILE)))
-$(eval $(call handoff_level,lisbon_nse,$(TOP)))
+$(eval $(call handoff_level,lisbon_nse,$(HANDOFF_TOP)))
 
 # Abstracts with antenna figures. The tile's views already carry them, and
 # the top's take the tile's pins from that abstract.
@@ -106,10 +89,10 @@ $(HANDOFF)/nse_tile/nse_tile.lef: $(TILE)/views/nse_tile.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/lisbon_nse/lisbon_nse.lef: $(TOP)/views/lisbon_nse.lef $(TOP)/final/final.odb $(TILE)/views/nse_tile.lef \
-                                      $(call hashes,flow/antenna_lef.tcl)
+$(HANDOFF)/lisbon_nse/lisbon_nse.lef: $(HANDOFF_TOP)/views/lisbon_nse.lef $(HANDOFF_TOP)/final/final.odb \
+                                      $(TILE)/views/nse_tile.lef $(call hashes,flow/antenna_lef.tcl)
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	ANTENNA_DB=$(TOP)/final/final.odb ANTENNA_ABSTRACT=$(TOP)/views/lisbon_nse.lef ANTENNA_OUT=$@ \
+	ANTENNA_DB=$(HANDOFF_TOP)/final/final.odb ANTENNA_ABSTRACT=$(HANDOFF_TOP)/views/lisbon_nse.lef ANTENNA_OUT=$@ \
 	  ANTENNA_LEFS="$(ANTENNA_LEFS) $(TILE)/views/nse_tile.lef" \
 	  $(HANDOFF_TCL) flow/antenna_lef.tcl > $(HANDOFF_WORK)/logs/lisbon_nse_lef.log 2>&1
 
@@ -124,10 +107,11 @@ WORKLOAD_SAIF := $(HANDOFF_WORK)/activity/workload.saif
 WORKLOAD_PINS := $(HANDOFF_WORK)/activity/workload_pins.txt
 WORKLOAD_TOP  := TOP/lisbon_nse_tb/dut/netlist
 
-$(WORKLOAD_SAIF) $(WORKLOAD_PINS) &: $(TILE)/final/final.odb $(TOP)/final/final.odb \
-    $(call hashes,scripts/handoff/activity.py tb/lisbon_nse_tb.sv scripts/scan_shift/clock_gates.v)
+$(WORKLOAD_SAIF) $(WORKLOAD_PINS) &: $(TILE)/final/final.odb $(HANDOFF_TOP)/final/final.odb $(HANDOFF_BENCH_STAMP) \
+    $(call hashes,scripts/handoff/activity.py scripts/scan_shift/clock_gates.v)
 	@mkdir -p $(HANDOFF_WORK)/logs
-	$(PYTHON) scripts/handoff/activity.py --top $(TOP)/final/final.v --tile $(TILE)/final/final.v \
+	$(PYTHON) scripts/handoff/activity.py --top $(HANDOFF_TOP)/final/final.v --tile $(TILE)/final/final.v \
+	  --bench $(HANDOFF_BENCH) $(addprefix --model ,$(HANDOFF_MODELS)) \
 	  --work $(HANDOFF_WORK)/activity --saif $(WORKLOAD_SAIF) --pins $(WORKLOAD_PINS) \
 	  > $(HANDOFF_WORK)/logs/activity.log 2>&1
 
@@ -140,10 +124,10 @@ $(HANDOFF)/nse_tile/nse_tile_power.rpt: $(HANDOFF)/nse_tile/nse_tile_func.sdc $(
 	  POWER_SDC=$< POWER_OUT=$@ \
 	  $(HANDOFF_TCL) scripts/handoff/power.tcl > $(HANDOFF_WORK)/logs/nse_tile_power.log 2>&1
 
-$(HANDOFF)/lisbon_nse/lisbon_nse_power.rpt: $(HANDOFF)/lisbon_nse/lisbon_nse_func.sdc $(TOP)/final/final.odb \
+$(HANDOFF)/lisbon_nse/lisbon_nse_power.rpt: $(HANDOFF)/lisbon_nse/lisbon_nse_func.sdc $(HANDOFF_TOP)/final/final.odb \
                                             $(HANDOFF)/nse_tile/nse_tile_power.rpt $(TILE_ROUTED_VIEWS) $(POWER_INPUTS)
 	POWER_LEVEL=lisbon_nse POWER_BUILD=$(BUILD) POWER_SAIF=$(WORKLOAD_SAIF) POWER_PINS=$(WORKLOAD_PINS) \
-	  POWER_SCOPES=$(WORKLOAD_TOP) \
+	  POWER_FOLDER=$(HANDOFF_TOP) POWER_SCOPES=$(WORKLOAD_TOP) \
 	  POWER_SDC=$< POWER_TILES=$(HANDOFF)/nse_tile/nse_tile_power.rpt POWER_OUT=$@ \
 	  $(HANDOFF_TCL) scripts/handoff/power.tcl > $(HANDOFF_WORK)/logs/lisbon_nse_power.log 2>&1
 

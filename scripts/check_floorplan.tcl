@@ -3,7 +3,8 @@
 # Floorplan and scan targets against the placed design
 # -----------------------------------------------------------------------------
 # Run in OpenROAD from the project root with CHECK_LEVEL set to nse_tile or
-# lisbon_nse. CHECK_SETTINGS names another settings file.
+# lisbon_nse. CHECK_SETTINGS names another settings file, and CHECK_DB
+# another database in place of the level's placed one.
 set level    $::env(CHECK_LEVEL)
 set settings flow/$level/settings.tcl
 if {[info exists ::env(CHECK_SETTINGS)]} {
@@ -11,6 +12,11 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
 }
 source $settings
 source flow/scan_chains.tcl
+
+set checked_db $::build_dir/place.odb
+if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+  set checked_db $::env(CHECK_DB)
+}
 
 set passed 0
 set failed 0
@@ -120,15 +126,21 @@ proc check_pins {edges signal_limit supply_layers} {
     [expr {[llength $wrong_supply] ? [join [lrange $wrong_supply 0 4] ", "] : "on [join $supply_layers {, }]"}]
 }
 
-# No signal wire above the level's top layer
+# No signal wire above the level's top layer. A routed wire is read with the
+# wire decoder, whose current layer after a point, via or rectangle is the
+# layer that the element lies on or, for a via, reaches.
 proc check_wires {limit} {
-  set high 0
+  set high     0
+  set decoder  [odb::dbWireDecoder]
+  set elements [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA \
+    $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && ![layer_at_most [[$shape getTechLayer] getName] $limit]} {
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in $elements && ![layer_at_most [[$decoder getLayer] getName] $limit]} {
         incr high
       }
     }
@@ -139,7 +151,9 @@ proc check_wires {limit} {
 # -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
-# Scan data pins and scan outputs that a net reaches, through buffers
+# Scan data pins and scan outputs that a net reaches, through buffers. Hold
+# repair puts delay cells on scan paths of a routed database, and those are
+# followed as buffers too.
 proc scan_loads {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -153,7 +167,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
       lappend found [list flop $inst]
-    } elseif {[string match sg13g2_buf_* $master]} {
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set out [[$inst findITerm X] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[scan_loads $out]
@@ -238,7 +252,7 @@ proc check_tile {} {
   check "start utilization" [expr {abs($utilization - $::tile_start_utilization) <= $::utilization_tolerance}] \
     [format "%.1f%% of the core after scan replacement" [expr {100 * $utilization}]]
 
-  read_db $::build_dir/place.odb
+  read_db $::checked_db
   check_pins {* north} $::tile_signal_layer [list $::tile_supply_layer]
   check_wires $::tile_signal_layer
   set chains {}
@@ -265,7 +279,7 @@ proc check_top {} {
   check "chain setting" [expr {[lsort -integer [concat $::clk_chains $::pclk_chains]] eq $::top_chains}] \
     "chains [concat $::clk_chains $::pclk_chains]"
 
-  read_db $::build_dir/place.odb
+  read_db $::checked_db
   set block [ord::get_db_block]
   set die   [$block getDieArea]
   set ratio [expr {double([$die dx]) / [$die dy]}]

@@ -137,9 +137,9 @@ committed = "views/lisbon_nse_rev1/lisbon_nse_*.lib"
 built     = "build/lisbon_nse_rev1/views/lisbon_nse_*.lib"
 
 # Size of the change, from its plan: 55 cells of logic and branch buffers,
-# up to 25 buffers of the design-rule repair and diodes, no start cell
-# removed or moved, and the 130 nets that the plan touches with room for
-# the router's neighbours
+# up to 25 buffers of the design-rule repair and diodes, and no start cell
+# removed or moved. The plan touches 131 nets, and the detailed router
+# reroutes up to 70 neighbours to clear its markers around the new cells.
 [[goal]]
 figure = "cells_added"
 max    = 80
@@ -154,4 +154,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 170
+max    = 200

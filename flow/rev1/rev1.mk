@@ -115,6 +115,17 @@ rev1-signoff: rev1-sources rev1-synth rev1-final rev1-views top-signoff
 	$(SIGNOFF) run signoff/lisbon_nse_rev1.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS)
 
 # -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+# Release 1.2 hands off the change's top with the released tile. Its
+# workload runs on the patched bench, which needs its own model of the
+# history macros.
+HANDOFF_TOP         := $(REV1)
+HANDOFF_BENCH       := $(REV1_SRC)/tb/lisbon_nse_tb.sv
+HANDOFF_MODELS      := $(REV1_SRC)/tb/history_sram_model.sv
+HANDOFF_BENCH_STAMP := $(REV1_SRC)/tb.applied
+
+# -----------------------------------------------------------------------------
 # The project's own checks on the change
 # -----------------------------------------------------------------------------
 # The tile is release 1.1's. The four-state run reads the patched RTL, and

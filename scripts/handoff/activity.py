@@ -27,6 +27,7 @@ SRAM_FILES = [
 ]
 
 BENCH = PROJECT / "tb" / "lisbon_nse_tb.sv"
+MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 WORKLOAD = ["+test=workload", "+period_ns=7.14"]
 BENCH_TIMEOUT = 3600
 
@@ -217,6 +218,9 @@ def main():
     parser = argparse.ArgumentParser(description="Workload run of the final netlists with a SAIF of the top")
     parser.add_argument("--top", type=Path, required=True, help="final netlist of the top")
     parser.add_argument("--tile", type=Path, required=True, help="final netlist of the tile")
+    parser.add_argument("--bench", type=Path, default=BENCH, help="testbench with the workload")
+    parser.add_argument("--model", type=Path, action="append", default=[],
+                        help="the bench's own model of a macro, in place of the kit's")
     parser.add_argument("--work", type=Path, required=True, help="folder for the model and the run")
     parser.add_argument("--saif", type=Path, required=True, help="activity file to write")
     parser.add_argument("--pins", type=Path, required=True, help="activity of the pins that the SAIF cannot name")
@@ -227,6 +231,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     saif = args.saif.resolve()
     pins = args.pins.resolve()
+    bench = args.bench.resolve()
     saif.unlink(missing_ok=True)
     pins.unlink(missing_ok=True)
     raw = work / "verilator.saif"
@@ -244,10 +249,22 @@ def main():
         cell_models, _ = run_scan_shift.write_models(work)
     except (netlist.NetlistError, run_scan_shift.ScanError, OSError) as error:
         fail(str(error))
+    if not bench.is_file():
+        fail(f"no bench {bench}")
+
+    # A model of the bench's own replaces the kit's file of the same macro
     sram_models = [SRAM_MODELS / name for name in SRAM_FILES]
-    for model in sram_models:
+    for model in sram_models + args.model:
         if not model.is_file():
             fail(f"no SRAM model {model}")
+    modules = {model: set(MODULE.findall(model.read_text())) for model in sram_models + args.model}
+    for own in args.model:
+        replaced = [model for model in sram_models if modules[model] & modules[own]]
+        if not replaced:
+            fail(f"{own} declares none of the kit's macros")
+        sram_models = [model for model in sram_models if model not in replaced]
+    sram_models += [own.resolve() for own in args.model]
+
     main_file = work / "activity_main.cpp"
     main_file.write_text(MAIN)
 
@@ -257,7 +274,7 @@ def main():
     # netlist therefore sits one level down in the wrapper, and both are
     # kept whole.
     control = work / "activity.vlt"
-    control.write_text(f"`verilator_config\ntracing_off -file \"{BENCH}\"\n"
+    control.write_text(f"`verilator_config\ntracing_off -file \"{bench}\"\n"
                        f"no_inline -module \"{module.name}\"\nno_inline -module \"{NETLIST_MODULE}\"\n")
 
     # -------------------------------------------------------------------------
@@ -274,7 +291,7 @@ def main():
                "--trace-saif", "--trace-underscore", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                "-Wno-LATCH", "--top-module", "lisbon_nse_tb", "-Mdir", str(model),
                str(cell_models), str(HERE.parent / "scan_shift" / "clock_gates.v"),
-               *map(str, sram_models), *map(str, sources), str(wrapper), str(BENCH), str(control), str(main_file)]
+               *map(str, sram_models), *map(str, sources), str(wrapper), str(bench), str(control), str(main_file)]
     with open(work / "build.log", "w") as log:
         built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode != 0:

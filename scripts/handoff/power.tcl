@@ -3,7 +3,8 @@
 # Workload power of one level at the typical and slow corners
 # -----------------------------------------------------------------------------
 # Inputs from the environment: POWER_LEVEL, POWER_BUILD (build folder,
-# default build), POWER_SAIF (activity of the workload run), POWER_PINS
+# default build), POWER_FOLDER (the level's folder, default
+# POWER_BUILD/LEVEL), POWER_SAIF (activity of the workload run), POWER_PINS
 # (the run's pins that the SAIF cannot name), POWER_SCOPES
 # (the level's instances in the SAIF), POWER_SDC (resolved functional
 # constraints), POWER_OUT (the report to write) and, at the top,
@@ -14,6 +15,7 @@ source flow/parasitics.tcl
 
 set level    $::env(POWER_LEVEL)
 set build    [expr {[info exists ::env(POWER_BUILD)] ? $::env(POWER_BUILD) : "build"}]
+set folder   [expr {[info exists ::env(POWER_FOLDER)] ? $::env(POWER_FOLDER) : "$build/$level"}]
 set saif     $::env(POWER_SAIF)
 set pin_file $::env(POWER_PINS)
 set corners  {typ slow}
@@ -32,9 +34,9 @@ if {$level eq "lisbon_nse"} {
 } else {
   read_corners $corners
 }
-read_db $build/$level/final/final.odb
+read_db $folder/final/final.odb
 foreach corner $corners {
-  read_corner_spef $corner $build/$level/final/${level}_$corner.spef
+  read_corner_spef $corner $folder/final/${level}_$corner.spef
 }
 read_constraints $::env(POWER_SDC)
 

@@ -3,9 +3,10 @@
 # Constraints of one mode with every value resolved
 # -----------------------------------------------------------------------------
 # Inputs from the environment: SDC_LEVEL, SDC_MODE, SDC_BUILD (build folder,
-# default build), SDC_OUT (the SDC to write or check), SDC_TIMING (slack
-# summary of the constraints as written) and SDC_STEP (write, else check);
-# SDC_IN replaces constraints/LEVEL_MODE.sdc
+# default build), SDC_FOLDER (the level's folder, default SDC_BUILD/LEVEL),
+# SDC_OUT (the SDC to write or check), SDC_TIMING (slack summary of the
+# constraints as written) and SDC_STEP (write, else check); SDC_IN replaces
+# constraints/LEVEL_MODE.sdc
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/parasitics.tcl
@@ -13,6 +14,7 @@ source flow/parasitics.tcl
 set level    $::env(SDC_LEVEL)
 set mode     $::env(SDC_MODE)
 set build    [expr {[info exists ::env(SDC_BUILD)] ? $::env(SDC_BUILD) : "build"}]
+set folder   [expr {[info exists ::env(SDC_FOLDER)] ? $::env(SDC_FOLDER) : "$build/$level"}]
 set sdc      [expr {[info exists ::env(SDC_IN)] ? $::env(SDC_IN) : "constraints/${level}_$mode.sdc"}]
 set out_path $::env(SDC_OUT)
 set step     [expr {[info exists ::env(SDC_STEP)] ? $::env(SDC_STEP) : "write"}]
@@ -29,9 +31,9 @@ if {$level eq "lisbon_nse"} {
 } else {
   read_corners $corners
 }
-read_db $build/$level/final/final.odb
+read_db $folder/final/final.odb
 foreach corner $corners {
-  read_corner_spef $corner $build/$level/final/${level}_$corner.spef
+  read_corner_spef $corner $folder/final/${level}_$corner.spef
 }
 
 # -----------------------------------------------------------------------------
@@ -77,7 +79,7 @@ if {$step eq "write"} {
   puts -nonewline $out $text
   close $out
   slack_summary $::env(SDC_TIMING) $corners
-  utl::info FLW 131 "$sdc evaluated on $build/$level/final/final.odb, written to $out_path"
+  utl::info FLW 131 "$sdc evaluated on $folder/final/final.odb, written to $out_path"
 } else {
   # This session never sources the sign-off helper, so a call to it fails the
   # read. The file must also name neither the helper nor a sourced file.

@@ -39,6 +39,8 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", type=Path, default=PROJECT, help="checkout holding design.json and rtl/")
+    parser.add_argument("--design", type=Path, default=None,
+                        help="design description whose files are checked (default: ROOT/design.json)")
     parser.add_argument("--work", type=Path, default=None, help="folder for the compiled model and log")
     args = parser.parse_args()
 
@@ -49,7 +51,7 @@ def main():
     # -------------------------------------------------------------------------
     # Sources
     # -------------------------------------------------------------------------
-    design = json.loads((root / "design.json").read_text())
+    design = json.loads((args.design or root / "design.json").read_text())
     rtl = [str(root / name) for name in design["files"]]
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
     models = [str(kit / "sg13g2_sram" / "verilog" / name) for name in SRAM_MODELS]
