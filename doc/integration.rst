@@ -47,7 +47,7 @@ The block uses every signal layer from Metal1 to Metal5, and its power grid take
 3. Clocks
 =========
 
-``clk`` enters on the south edge at x = 1,990 um and ``pclk`` on the west edge. The insertion delay from each clock pin to the registers of release 1.1 (run 17) is given below, from the Liberty views of both levels and, for the tiles' clock pins, from the top's final stage report. The chip's clock tree must deliver ``clk`` to the pin so that the block's registers meet the chip's registers on the paths between them, counting these delays.
+``clk`` enters on the south edge at x = 1,990 um and ``pclk`` on the west edge. The insertion delay from each clock pin to the registers of release 1.1 (run 17) is given below, from the Liberty views of both levels and, for the tiles' clock pins, from the top's final stage report. The chip's clock tree must deliver ``clk`` to the pin so that the block's registers meet the chip's registers on the paths between them, counting these delays. Release 1.2 leaves the tree as it is and adds up to 5 ps to these figures (section 10).
 
 ================================================  ===============  ===============  ===============
 Insertion delay (ns)                              Slow             Typical          Fast
@@ -146,12 +146,29 @@ File                          Contents
 
 The kit characterizes the SRAM macros at its fast corner at 1.32 V and -55 C, and the block's fast views use those models with the standard cells at 1.32 V and -40 C. Instance names of the top hold slashes, so its SPEF states a bar (``|``) as the hierarchy divider, and a reader must use the divider that the file states. The constraint files in constraints/ source the sign-off command's helper procedures, while the resolved files of the hand-off set read on their own.
 
-9. Open items and known limits of release 1.1
+9. Open items and known limits of release 1.2
 =============================================
 
-Release 1.1 is signed off at both levels (run 17, ``signoff run --release``). Its known limits are listed below.
+Release 1.2 is release 1.1's layout with the revision 1 change (section 10). Its known limits are listed below.
 
-- The top's setup slack is +0.065 ns and its hold slack +0.050 ns at sign-off, and the port skew of ``clk`` is 0.217 ns.
+- The top's setup slack is +0.037 ns and its hold slack +0.050 ns at sign-off (run 18), and the port skew of ``clk`` is 0.216 ns. The setup slack was +0.065 ns in release 1.1. The worst path did not change, but a new wire runs beside one of its nets (run 18's record, section 4).
 - The seven bits ``src_data[30:24]`` are unused and drive nothing inside the block.
 - The SRAMs have no BIST access, and the block has no memory test.
 - Figures at the typical corner rest on the kit's typical models, and the fast views use the SRAMs' -55 C models.
+
+10. Releases
+============
+
+Each release is identified by the ID register, as listed below. Releases 1.0 and 1.1 can be rebuilt from their commits.
+
+=======  ==============================  ================  ==========  =================================================
+Release  Layout                          Tag, commit       ID          Change
+=======  ==============================  ================  ==========  =================================================
+1.0      run 11, tree builder's clock    v1.0, 0778427     0x4E530004  first release
+1.1      run 17, planned clock tree      v1.1, 38b09c5     0x4E530004  clock tree, repair and antenna views
+1.2      run 18, revision 1 on run 17    v1.2              0x4E530104  history port interlock, ID revision field
+=======  ==============================  ================  ==========  =================================================
+
+Release 1.2 changes two rows of the interface specification's section 7 and adds one. An APB history read that meets a port A write of its word now waits and returns the word as written, where its data was not specified, and an APB history write that meets the prefetch's read of its word waits a cycle, where the step could read an undefined operand. Software needs no change, but the longer waits can add up to two ``clk`` cycles to a history read and one to a history write. ID bits 15:8 carry the revision, 1 in release 1.2.
+
+The change adds 71 cells in free sites and moves none. The pins, the outline, the clock tree and the port budgets are those of release 1.1. The ``clk`` insertion of the Liberty views rose by up to 5 ps (slow corner 1.969 to 2.591 ns, against 1.965 to 2.586 ns), and the workload power of the top at sign-off by 0.01 mW (27.76 mW at the typical corner).

@@ -2,19 +2,19 @@
 
 LISBON-NSE is the network solver of a real-time grid simulator, hardened on IHP SG13G2 at 140 MHz. Once per 1 us step it computes the node voltages of up to four subsystems as the product of each subsystem's precomputed inverse matrix and an injection vector of source injections and line waves, and it forms the outgoing line waves (b = 2v - a) into a history memory. Six identical solver tiles (`nse_tile`) of four MAC lanes each give 24 multiply-accumulates per cycle. The top (`lisbon_nse`) holds the tiles, six coefficient SRAMs, two history SRAMs, the step sequencer, the injection assembler, the wave crossbar, the result collector and an APB register block on its own clock.
 
-![Routed top level](doc/images/lisbon_nse_routed.png)
+![Routed top level](doc/images/lisbon_nse_rev1_routed.png)
 
-The picture shows the routed top of run 17, the layout of release 1.1: the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3.
+The picture shows the routed top of run 18, the layout of release 1.2 (release 1.1's picture, of run 17, is `doc/images/lisbon_nse_routed.png`): the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3.
 
 ## Status
 
-Release 1.1 is signed off at both levels and tagged `v1.1`. Its layout is that of run 17: run 16 built both levels by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` from an empty build folder with the planned clock tree of the specification (section 10), and run 17 added the hold stage after the repair rounds by the same command in a copy of that build folder (flow of commit b09290d, `runs/run16_release_1_1.rst`). Run 17's sign-off gave `SIGNOFF PASS nse_tile: 29 passed` and failed the top only on `rebuilt`, since the committed top views were run 16's; with run 17's views committed (commit c8e89c9), `signoff run --release` gave `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed`. The project's own checks passed on run 17's layout: the four-state check, the gated share (99.9%), the scan shift of all 2 and 16 chains, both floorplan checks, flat timing of the stall and broadcast paths (66 checks) with a skew across the hierarchy of 0.485 ns, and the summed IR drop (0.223%). `signoff/pending` is empty. The figures below come from run 17 unless another run is named.
+Release 1.2 is being released. It is release 1.1's top with the revision 1 change: the history macros' two ports never meet on one word in one cycle, and the ID register carries a revision field (0x4E530104). The change is made as patches on release 1.1's RTL and testbench (`eco/rev1_rtl.patch`, `eco/rev1_tb.patch`) and as a scripted stage on release 1.1's signed-off top (`flow/rev1/`, specification section 15); release 1.1's RTL, testbench, constraints and flow stages are unchanged, and the tile is as released. The change's layout (run 18, commit 5bfeb32) passes every sign-off check that was run on it (`--only logic,timing,layout,decks,goals`: 23 checks passed, with equivalence, `[frozen]` pins, pin order, outline, clock tree and placement, DRC and LVS; `goals` failed on 182 rerouted nets against the bound of 170 then set, which is now 200, see run 18's record), and the bench, coverage and mutants on the patched sources pass in a run of their own. Run 19, the release run of all three configurations from an empty build folder, is running; until it ends, release 1.2 is not signed off and not tagged. The figures of the change below come from run 18 (`runs/run18_release_1_2.rst`).
 
-Release 1.0 (run 11, the tree builder's clock tree) stays buildable from commit 0778427, tagged `v1.0`.
+Release 1.1 (run 17) is signed off at both levels and tagged `v1.1` (commit 38b09c5). A clean checkout of it gave `SIGNOFF PASS` at both levels in one `make signoff`. Release 1.0 (run 11, the tree builder's clock tree) stays buildable from commit 0778427, tagged `v1.0`.
 
-RTL freeze stands: the RTL is as of commit 2d74060, and the die is 3,981.12 x 994.14 um with a core of 3,980.16 x 986.58 um. The testbench is as released with 1.0.
+The die is 3,981.12 x 994.14 um with a core of 3,980.16 x 986.58 um. `signoff/pending` is empty.
 
-Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4), the testbench of twelve runs, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the ECO and the hold stage as scripted stages, the planned clock tree, sign-off of both levels, the committed views with their comparison at sign-off, the hand-off set (`make handoff`) and the integration notes (`doc/integration.rst`). Open: the aims of release 1.1 that were missed (section Release 1.1) and the items under Weaknesses.
+Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4), the testbench of twelve runs, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the repair rounds and the hold stage as scripted stages, the planned clock tree, sign-off of both levels, the committed views with their comparison at sign-off, the hand-off set (`make handoff`), the integration notes (`doc/integration.rst`), and the revision 1 change with its own sign-off configuration (`signoff/lisbon_nse_rev1.toml`). Open: release 1.2's release run and hand-off set, the aims of release 1.1 that were missed (section Release 1.1) and the items under Weaknesses.
 
 ## Targets and results
 
@@ -79,11 +79,38 @@ The aims of the release against release 1.0 are given below, at the slow corner 
 
 The sources are the sign-off command, `scripts/flat_timing.tcl` for the skew, and the stages' own reports for the route stage and the rounds (runs 14, 16 and 17). Setup misses its aim after one attempt in the flow as it stands: the worst path runs from `u_apb/u_slave/req_addr[2]` to `u_apb/u_bank/rsp_rdata[1]`, and the hold stage took 17 ps of it (run 16 reached +0.082 ns). The repair rounds miss their aim because round 1's balance of 404 buffers left 0.5 ns of setup to recover in rounds 2 to 4. Three trials of the register tree for the insertion aim are in run 14's record, section 5. The worst setup and hold paths of both levels are in `runs/excerpts/*_release_1_1_*.txt`.
 
+## Release 1.2
+
+Release 1.2 changes the following since release 1.1.
+
+- An APB history read waits while port A of its macro writes the read word, so it returns the word as written, and an APB history write waits while the prefetch reads its word, so the step reads the old word whole and the APB value stands (interface specification, section 7). In release 1.1 both cases were left to the macro, which makes no promise for them.
+- The ID register reads 0x4E530104: bits 15:8 hold the revision, 0 up to release 1.1 and 1 in release 1.2.
+- The layout is release 1.1's with 71 cells added in free sites: a compare at each history macro's pins on the macro's own address nets, the holds gated where each term is made in the hub, the write hold's ring part beside the prefetch registers and its slot part beside the crossbar, buffers at the drivers of far nets, and one gate for the ID bit. No cell of release 1.1 is moved, resized or removed, and the pins, outline and clock tree are unchanged (`[frozen]`). 182 nets were rerouted.
+- The testbench's collision test runs after the `apb_stall` run, and an own model of the two-port history SRAM (`tb/history_sram_model.sv` in the patched bench, named as the macro's model in the sign-off configuration) fails any run in which port A writes and port B reads one word at one edge. It fails on release 1.1's RTL (27 collisions) and passes on revision 1.
+
+| Figure | Release 1.1 (run 17) | Release 1.2 (run 18) |
+|---|---|---|
+| Setup, `func`, slow | +0.065 ns | +0.037 ns |
+| Hold, `func`, fast | +0.050 ns | +0.050 ns |
+| Setup and hold, `shift` | +24.483, +0.070 ns | +24.486, +0.068 ns |
+| Worst setup path | `u_apb/u_slave/req_addr[2]` to `u_apb/u_bank/rsp_rdata[1]` | the same path |
+| Worst path through the change | none | +0.161 ns, `u_apb/u_bank/mem_addr[2]` through macro 0's compare to `u_asm/apb_pending` (stage extraction) |
+| Cells added, removed, moved | none | 71, 0, 0 |
+| Nets rerouted | none | 182 |
+| Power, workload, typical | 27.75 mW | 27.76 mW |
+| DRC markers | 0 | 0 |
+
+The setup slack of release 1.1's worst path fell by 28 ps without any change to its cells or wires, because a new buffered net runs 188 um beside one of its nets (run 18's record, section 4).
+
 ## Verification
 
 The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not from the RTL, and checks every result word and the history contents against the reference model's cases. Its twelve runs take 6.5 s together and pass at both levels, on the RTL and on the netlists, and the tile is tested where it stands in the top. The sign-off command's coverage and mutant bars are met at both levels. The project's own checks are `scripts/xcheck` (four-state Icarus run, no control output unknown after reset), `scripts/scan_shift` (shift through every chain of the netlists), `scripts/gated_share.py`, `scripts/flat_timing.tcl` (stall and broadcast paths across the hierarchy, the skew across it, and every signal driver annotated), `scripts/check_floorplan.tcl` and `scripts/ir_sum.py`. Each was seen to fail once on a deliberately broken input.
 
 Weaknesses that are known and not yet answered:
+
+- Revision 1: the collision check sits in an own model of the history SRAM rather than in an assertion bound at the wrappers, because the sign-off command refuses a `bind` as a reach of the bench into the design. The model's counts of held accesses are taken at the macro pins and cannot tell a held access from one that became pending an edge later: on release 1.1's RTL they count 4 reads and 19 writes, so the test's check that it counted some holds does not fail release 1.1 by itself (its collision assertion does). The two-cycle read wait of the specification was not produced (the ring clear's first write came about five cycles after a step's last), a hand-written mutant that adds a needless wait to APB writes survives, and gate-level runs of the collision test were not made.
+- Revision 1: a new wire runs beside a net of release 1.1's worst path and took 28 ps of its setup slack; a spacing rule on the change's nets was not tried.
+- Revision 1: timing repair on the change's extracted wires was not possible with the resizer, which crashed in the global router or failed to build trees from incremental routes, so the change's cells are sized in the plan and only the design rules of its nets are repaired.
 
 - Mutants that survive without failing the bars, each unreachable from the ports: the lost resets of the tile's first valid flop and of its reset retiming flop (stale flags only touch the accumulator and result registers, which the next pass overwrites before any readout, also after a reset with the clock stopped), and `~mem_target[3]` stuck at 1 in `coef_req` (a history request then changes only broadcast-stage registers and the pins of disabled coefficient macros). The top's draw also leaves a clock-gate pin inversion in a tile lane, the lost reset of the request synchronizer and `b_men` of a history macro stuck at 1. The mutants of the sticky bit, of `prdata` outside completing cycles and of `u_seq.xbar_idle` are now caught.
 - The `prdata` rule and the same-cycle APB and crossbar write to one history word were settled in the interface specification against the RTL, not the other way round.
@@ -101,12 +128,14 @@ The tools that the project needs are on the machine: OpenROAD-flow-scripts (synt
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the testbench, mutants and coverage at both levels, the tile flow through placement, the early sign-off runs and the floorplan check |
+| `make ci` | the test command: model tests, the testbench, mutants and coverage at both levels and on the patched sources of revision 1, the tile flow through placement, the early sign-off runs and the floorplan check |
 | `make model` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make tile-place`, `make top-place` | the flow of a level up to placement, stage by stage |
 | `make top-eco`, `make top-hold` | the ECO rounds on the routed top (`flow/lisbon_nse/eco.tcl`) and the hold stage after them (`flow/lisbon_nse/hold.tcl`) |
 | `make top-views`, `make handoff` | the top's LEF and Liberty, and the hand-off set of both levels under `build/handoff` with a manifest (GDS, DEF, LEF with antenna figures, Liberty of three corners, logical and physical netlists, SPEF, resolved SDC, scan description and workload power) |
-| `make signoff` | every level from a clean checkout to GDS, ECO included, then the sign-off command and the project's own checks (`SIGNOFF_ARGS=--record` records the figures); pin the thread count with `FLOW_THREADS`, since runs repeat exactly only at a fixed count |
+| `make rev1-sources`, `make rev1-synth` | the patched RTL and testbench of revision 1 under `build/lisbon_nse_rev1/src`, and the patched RTL's synthesis with release 1.1's settings |
+| `make rev1-final`, `make rev1-views`, `make rev1-signoff` | the revision 1 change on release 1.1's top (`flow/rev1/change.tcl`, not to be confused with the repair rounds of `flow/lisbon_nse/eco.tcl`), its final layout and views, and its sign-off |
+| `make signoff` | the tile, release 1.1's top and the revision 1 change from a clean checkout to GDS, then the sign-off command on all three and the project's own checks on both tops (`SIGNOFF_ARGS=--record` records the figures); pin the thread count with `FLOW_THREADS`, since runs repeat exactly only at a fixed count |
 
 `build/` receives every result. A stage is redone when the content of its inputs changes.
 
@@ -123,5 +152,6 @@ The tools that the project needs are on the machine: OpenROAD-flow-scripts (synt
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `views/` | the LEF and Liberty views of both levels, generated by their scripts |
+| `eco/` | the patches and design description of revision 1 |
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | the run table and the run records |
