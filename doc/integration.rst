@@ -171,4 +171,4 @@ Release  Layout                          Tag, commit       ID          Change
 
 Release 1.2 changes two rows of the interface specification's section 7 and adds one. An APB history read that meets a port A write of its word now waits and returns the word as written, where its data was not specified, and an APB history write that meets the prefetch's read of its word waits a cycle, where the step could read an undefined operand. Software needs no change, but the longer waits can add up to two ``clk`` cycles to a history read and one to a history write. ID bits 15:8 carry the revision, 1 in release 1.2.
 
-The change adds 71 cells in free sites and moves none. The pins, the outline, the clock tree and the port budgets are those of release 1.1. The ``clk`` insertion of the Liberty views rose by up to 5 ps (slow corner 1.969 to 2.591 ns, against 1.965 to 2.586 ns), and the workload power of the top at sign-off by 0.01 mW (27.76 mW at the typical corner).
+The change adds 71 cells in free sites and moves none. The pins, the outline, the clock tree and the port budgets are those of release 1.1. The ``clk`` insertion of the Liberty views rose by up to 5 ps (slow corner 1.969 to 2.591 ns, against 1.965 to 2.586 ns), and the workload power of the block with its tiles by 0.01 mW (27.70 mW at the typical corner and 22.78 mW at the slow one, 58.1% of it in the clock trees, from ``make handoff`` on run 18's layout, ``runs/excerpts/handoff_run18.txt``). ``make handoff`` builds release 1.2's set: the tile's files as released and the top's from the change's layout, 32 files checked against the manifest.
