@@ -123,7 +123,7 @@ The longest chain takes 1,361 shift cycles, 54.4 us at 25 MHz.
 8. Hand-off set
 ===============
 
-``make handoff`` builds the set of both levels, the top (``lisbon_nse``) and the tile (``nse_tile``), under ``build/handoff`` from the final layouts, with a manifest of SHA-256 sums that ``sha256sum -c MANIFEST`` checks in that folder. The files of each level are listed below.
+``make handoff`` builds the set of both levels, the top (``lisbon_nse``) and the tile (``nse_tile``), under ``build/handoff`` from the final layouts (in release 1.2 the top's files come from the revision 1 layout, ``build/lisbon_nse_rev1``), with a manifest of SHA-256 sums that ``sha256sum -c MANIFEST`` checks in that folder. The files of each level are listed below.
 
 ============================  ======================================================================
 File                          Contents
