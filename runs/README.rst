@@ -28,6 +28,10 @@ Run    Level       Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC  
 16     lisbon_nse  sign-off        +0.082     0.00       +0.043  0         0      2,798,000    run16_release_1_1.rst
 17     nse_tile    sign-off        +0.145     0.00       +0.075  0         0      164,390      run16_release_1_1.rst
 17     lisbon_nse  sign-off        +0.065     0.00       +0.050  0         0      2,798,942    run16_release_1_1.rst
+18     rev1        sign-off        +0.037     0.00       +0.050  0         0      n/a          run18_release_1_2.rst
+19     nse_tile    sign-off        +0.145     0.00       +0.075  0         0      164,390      run18_release_1_2.rst
+19     lisbon_nse  sign-off        +0.065     0.00       +0.050  0         0      2,798,942    run18_release_1_2.rst
+19     rev1        sign-off        +0.037     0.00       +0.050  0         0      n/a          run18_release_1_2.rst
 =====  ==========  ==============  =========  =========  ======  ========  =====  ===========  =================================
 
-Area is the cell area of the tile, and at the top the cell and macro area over the core, as the placer reports it.
+Area is the cell area of the tile, and at the top the cell and macro area over the core, as the placer reports it. ``rev1`` is the revision 1 change of the top (``signoff/lisbon_nse_rev1.toml``), whose placement is release 1.1's with 71 cells added.

@@ -90,4 +90,34 @@ The collision test fails on release 1.1's RTL at its first collision (``history_
 6. Release run
 ==============
 
-Run 19 is ``FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 5bfeb32 with an empty build folder. Its figures follow once it has ended.
+Run 19 ran ``FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 5bfeb32 with an empty build folder. It took 8,845 s (2 h 27 min) with a peak of 6.2 GB, and its last lines were::
+
+    SIGNOFF PASS nse_tile: 29 passed; not applicable: frozen, macros, levels, faults, record
+    SIGNOFF PASS lisbon_nse: 31 passed; not applicable: frozen, faults, record
+    SIGNOFF PASS lisbon_nse_rev1: 32 passed; not applicable: faults, record
+
+The project's own checks passed on both tops: the four-state check (ID 0x4E530104 on the patched RTL), the gated share (99.9%), the scan shift of all 2 and 16 chains, both floorplan checks (12 and 18 passed, the top's on the change's routed database), flat timing of the stall and broadcast paths (66 checks, skew across the hierarchy 0.485 ns slow and 0.251 ns fast) and the summed IR drop (0.063% + 0.161% = 0.223%). Release 1.1's top came out identical to run 17 (same DEF), and the change identical to run 18 (same DEF, views and probe report), so the committed views of both tops matched at the first build and no second run was needed. The wall time and peak memory of each stage are given below.
+
+=====================  =====================  =====================  ========================
+Stage                  ``nse_tile``           ``lisbon_nse``         ``lisbon_nse_rev1``
+=====================  =====================  =====================  ========================
+Synthesis              12 s                   27 s                   17 s (patched RTL)
+Placement              18 s                   88 s                   none
+Clock tree             21 s                   266 s, 0.5 GB          none
+Global route           83 s, 0.5 GB           119 s, 0.9 GB          none
+Route                  481 s, 1.8 GB          807 s, 3.1 GB          none
+Repair rounds          none                   3,313 s, 6.2 GB        none
+Hold stage             none                   433 s, 3.3 GB          none
+Change                 none                   none                   366 s, 3.1 GB
+Final                  10 s                   35 s                   35 s
+=====================  =====================  =====================  ========================
+
+The change's sign-off figures are those of section 5. The recorded figures of the change were added to ``runs/signoff.csv``, and those of the tile and release 1.1's top did not move. ``signoff run --release`` then passed for the tile (30 passed) and release 1.1's top (32 passed) in run 18's build folder; its run for the change is in ``runs/excerpts/release_1_2_signoff.txt``. The worst setup and hold paths of the change are in ``runs/excerpts/lisbon_nse_rev1_release_1_2_*.txt``.
+
+7. Not run or not met
+=====================
+
+- The collision check is an own model of the history SRAM, not an assertion bound at the wrappers, because sign-off refuses a ``bind`` in the bench. The model's counts of held accesses also count on release 1.1 (4 reads, 19 writes), so the test's count check alone does not fail release 1.1.
+- The two-cycle read wait was not produced by the collision test, gate-level runs of the collision test were not made, and one hand-written mutant (a needless write wait) survives.
+- Release 1.1's worst path lost 28 ps to a new wire beside it; a spacing rule was not tried.
+- Timing repair on extracted wires could not be run with the resizer (crashes and RSZ-0074), so it is not part of the stage.
