@@ -112,7 +112,7 @@ Change                 none                   none                   366 s, 3.1 
 Final                  10 s                   35 s                   35 s
 =====================  =====================  =====================  ========================
 
-The change's sign-off figures are those of section 5. The recorded figures of the change were added to ``runs/signoff.csv``, and those of the tile and release 1.1's top did not move. ``signoff run --release`` then passed for the tile (30 passed) and release 1.1's top (32 passed) in run 18's build folder; its run for the change is in ``runs/excerpts/release_1_2_signoff.txt``. The worst setup and hold paths of the change are in ``runs/excerpts/lisbon_nse_rev1_release_1_2_*.txt``.
+The change's sign-off figures are those of section 5. The recorded figures of the change were added to ``runs/signoff.csv``, and those of the tile and release 1.1's top did not move. ``signoff run --release`` then passed in run 18's build folder, whose layouts equal run 19's: the tile 30 passed, release 1.1's top 32 and the change 33 (``runs/excerpts/release_1_2_signoff.txt``). The worst setup and hold paths of the change are in ``runs/excerpts/lisbon_nse_rev1_release_1_2_*.txt``.
 
 7. Not run or not met
 =====================

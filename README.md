@@ -8,7 +8,7 @@ The picture shows the routed top of run 18, the layout of release 1.2 (release 1
 
 ## Status
 
-Release 1.2 is signed off. It is release 1.1's top with the revision 1 change: the history macros' two ports never meet on one word in one cycle, and the ID register carries a revision field (0x4E530104). The change is made as patches on release 1.1's RTL and testbench (`eco/rev1_rtl.patch`, `eco/rev1_tb.patch`) and as a scripted stage on release 1.1's signed-off top (`flow/rev1/`, specification section 15); release 1.1's RTL, testbench, constraints and flow stages are unchanged, and the tile is as released. Run 19 ran `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 5bfeb32 with an empty build folder (2 h 27 min) and gave `SIGNOFF PASS nse_tile: 29 passed`, `SIGNOFF PASS lisbon_nse: 31 passed` and `SIGNOFF PASS lisbon_nse_rev1: 32 passed`, with every own check passing on both tops; its layouts equal those of runs 17 and 18, so the committed views matched at the first build. `signoff run --release` passed for the tile and release 1.1's top (`runs/excerpts/release_1_2_signoff.txt`). The figures of release 1.2 below come from runs 18 and 19 (`runs/run18_release_1_2.rst`).
+Release 1.2 is signed off. It is release 1.1's top with the revision 1 change: the history macros' two ports never meet on one word in one cycle, and the ID register carries a revision field (0x4E530104). The change is made as patches on release 1.1's RTL and testbench (`eco/rev1_rtl.patch`, `eco/rev1_tb.patch`) and as a scripted stage on release 1.1's signed-off top (`flow/rev1/`, specification section 15); release 1.1's RTL, testbench, constraints and flow stages are unchanged, and the tile is as released. Run 19 ran `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 5bfeb32 with an empty build folder (2 h 27 min) and gave `SIGNOFF PASS nse_tile: 29 passed`, `SIGNOFF PASS lisbon_nse: 31 passed` and `SIGNOFF PASS lisbon_nse_rev1: 32 passed`, with every own check passing on both tops; its layouts equal those of runs 17 and 18, so the committed views matched at the first build. `signoff run --release` passed for all three (`SIGNOFF PASS nse_tile: 30 passed`, `lisbon_nse: 32 passed`, `lisbon_nse_rev1: 33 passed`, `runs/excerpts/release_1_2_signoff.txt`), and release 1.2 is tagged `v1.2`. The figures of release 1.2 below come from runs 18 and 19 (`runs/run18_release_1_2.rst`).
 
 Release 1.1 (run 17) is signed off at both levels and tagged `v1.1` (commit 38b09c5). A clean checkout of it gave `SIGNOFF PASS` at both levels in one `make signoff`. Release 1.0 (run 11, the tree builder's clock tree) stays buildable from commit 0778427, tagged `v1.0`.
 
