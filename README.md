@@ -18,7 +18,7 @@ Closed: specification and interface, reference model and bench cases, every RTL 
 
 ## Targets and results
 
-The table below holds each target of the hand-off sheet against the measured result. Run records are in `runs/`.
+The table below holds each target of the hand-off sheet against the measured result of release 1.1 (run 17). Release 1.2 differs only where its section below says so (top setup slack +0.037 ns, 21,179 placed cells at the top, workload power 27.76 mW at sign-off). Run records are in `runs/`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
