@@ -161,19 +161,38 @@ proc round_gained {before after} {
   expr {[dict get $after slew] + [dict get $after cap] < [dict get $before slew] + [dict get $before cap]}
 }
 
+# A round is judged against the best of each figure so far, because hold
+# moved 5 to 7 ps back and forth between rounds that changed nothing else,
+# and each move counted as gain against the round before
+proc best_figures {best figures} {
+  if {$best eq ""} {
+    return $figures
+  }
+  foreach key {setup hold setup_tns hold_tns} {
+    dict set best $key [expr {max([dict get $best $key], [dict get $figures $key])}]
+  }
+  if {[dict get $figures slew] + [dict get $figures cap] < [dict get $best slew] + [dict get $best cap]} {
+    dict set best slew [dict get $figures slew]
+    dict set best cap  [dict get $figures cap]
+  }
+  return $best
+}
+
 proc nothing_left {figures} {
   expr {[dict get $figures setup] >= $::setup_aim && [dict get $figures hold] >= $::hold_aim &&
         [dict get $figures slew] == 0 && [dict get $figures cap] == 0}
 }
 
-# Sign-off's margins with room for the hold stage and the final wires
+# Setup keeps room for the hold stage and the final wires. Hold is aimed
+# at the rounds' own repair margin, since the hold stage adds the rest.
 set setup_aim   0.18
-set hold_aim    0.08
+set hold_aim    0.05
 set last_round  7
 set rounds_file [open $report_dir/9_rounds.rpt w]
 puts $rounds_file [format "%-6s %10s %10s %10s %10s %10s %10s %6s %6s %12s" round func_setup func_hold \
   shift_setup shift_hold setup_tns hold_tns slew cap clock_edits]
 set previous    ""
+set best        ""
 set clock_edits 1
 for {set round $first_round} {$round <= $last_round} {incr round} {
   extract_current $eco_dir round_$round
@@ -188,11 +207,12 @@ for {set round $first_round} {$round <= $last_round} {incr round} {
     utl::info FLW 87 "ECO ends before round $round: the margins are reached"
     break
   }
-  if {$previous ne "" && ![round_gained $previous $figures]} {
+  if {$previous ne "" && ![round_gained $best $figures]} {
     utl::info FLW 88 "ECO ends before round $round: round [expr {$round - 1}] gained nothing"
     break
   }
   set previous $figures
+  set best [best_figures $best $figures]
   remove_fillers
   set before [net_signatures]
 
@@ -229,7 +249,7 @@ for {set round $first_round} {$round <= $last_round} {incr round} {
     repair_timing -setup -setup_margin $setup_aim -repair_tns 100 -skip_buffering -skip_gate_cloning
   }
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $hold_aim
   remove_rebuffer_chains
   split_wide_nets 8
   global_connect
