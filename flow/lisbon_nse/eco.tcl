@@ -261,12 +261,14 @@ for {set round $first_round} {$round <= $last_round} {incr round} {
   # Extracted parasitics and estimates cannot be mixed in one session
   # (EST-0104), and incremental global routing crashed on nets that repair
   # had destroyed, so every net gets new guides and the router keeps the
-  # wires that are left.
+  # wires that are left. Its timing-driven pass is off, because it estimates
+  # the nets from global routes that the kept wires do not have (EST-0026 on
+  # every pin of such a net), and the nets are extracted before timing.
   set_global_routing_layer_adjustment Metal2 0.40
   set_global_routing_layer_adjustment Metal3 0.30
   set_global_routing_layer_adjustment Metal4 0.10
   set_global_routing_layer_adjustment Metal5 0.10
-  global_route -congestion_iterations 100 -congestion_report_file $report_dir/9_${round}_3_congestion.rpt
+  global_route -congestion_iterations 100 -critical_nets_percentage 0 -congestion_report_file $report_dir/9_${round}_3_congestion.rpt
 
   filler_placement $fill_cells
   global_connect

@@ -53,7 +53,8 @@ set_global_routing_layer_adjustment Metal2 0.40
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/10_congestion.rpt
+# No timing-driven pass, as in the repair rounds
+global_route -congestion_iterations 100 -critical_nets_percentage 0 -congestion_report_file $report_dir/10_congestion.rpt
 filler_placement $fill_cells
 global_connect
 check_legal
