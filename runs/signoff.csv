@@ -1,19 +1,19 @@
 name,figure,value
 lisbon_nse,bench_macs_per_cycle,24
 lisbon_nse,bench_step_cycles,118
-lisbon_nse,cell_area_um2,487814
+lisbon_nse,cell_area_um2,488016
 lisbon_nse,core_area_um2,3.92675e+06
 lisbon_nse,die_area_um2,3.95779e+06
 lisbon_nse,excepted_endpoints,2478
 lisbon_nse,exceptions,20
-lisbon_nse,hold_slack_ns,0.069592
+lisbon_nse,hold_slack_ns,0.063243
 lisbon_nse,max_delays_ns,67.14
 lisbon_nse,period_ns,7.14
-lisbon_nse,power_mw,27.8838
-lisbon_nse,setup_slack_ns,0.220355
+lisbon_nse,power_mw,27.9226
+lisbon_nse,setup_slack_ns,0.252316
 lisbon_nse,synth_cells,15718
 lisbon_nse,timed_endpoints,21388
-lisbon_nse,wire_length_um,2.57605e+06
+lisbon_nse,wire_length_um,2.57499e+06
 nse_tile,bench_macs_per_cycle,24
 nse_tile,bench_step_cycles,118
 nse_tile,cell_area_um2,164363
