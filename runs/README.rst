@@ -38,6 +38,10 @@ Run    Level       Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC  
 22     nse_tile    sign-off        +0.194     0.00       +0.078  0         0      164,363      run20_release_1_3.rst
 22     lisbon_nse  sign-off        +0.220     0.00       +0.070  0         0      2,817,959    run20_release_1_3.rst
 23     lisbon_nse  sign-off        +0.249     0.00       +0.066  0         0      n/a          run20_release_1_3.rst
+24     nse_tile    sign-off        +0.194     0.00       +0.078  0         0      164,363      run24_release_1_3_builds.rst
+24     lisbon_nse  sign-off        +0.252     0.00       +0.063  0         0      2,818,160    run24_release_1_3_builds.rst
+25     nse_tile    sign-off        +0.194     0.00       +0.078  0         0      164,363      run24_release_1_3_builds.rst
+25     lisbon_nse  sign-off        +0.252     0.00       +0.063  0         0      2,818,160    run24_release_1_3_builds.rst
 =====  ==========  ==============  =========  =========  ======  ========  =====  ===========  =================================
 
 Area is the cell area of the tile, and at the top the cell and macro area over the core, as the placer reports it. ``rev1`` is the revision 1 change of the top (``signoff/lisbon_nse_rev1.toml`` at commit 0064d1a), whose placement is release 1.1's with 71 cells added. Run 20's top figure is the functional setup of the clock tree stage's own report, run 23 rebuilt run 22's top from its route database, and run 21's top figures are the sign-off command's timing on a run whose tile GDS was not built, so its layout checks did not run.

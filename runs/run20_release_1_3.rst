@@ -161,7 +161,7 @@ Tile 2's clock pin, slow                       1.423 ns             1.271 ns
 Skew across the hierarchy, slow                0.507 ns             0.433 ns
 Skew across the hierarchy, fast                0.272 ns             0.281 ns
 Register mean, slow (final stage report)       2.387 ns             2.381 ns
-Repair rounds with real work                   3                    6 (all seven ran)
+Repair rounds with real work                   3                    6 (stopped before 7)
 Setup, top, sign-off                           +0.220 ns            +0.249 ns
 Hold, top, ``func`` and ``shift``, sign-off    +0.070, +0.072 ns    +0.066, +0.070 ns
 Clock slew, top                                84 ps                85 ps
@@ -169,14 +169,16 @@ Workload power, typical, sign-off              27.88 mW             27.92 mW
 Clock power, typical, sign-off                 12.35 mW             12.39 mW
 =============================================  ===================  ===================
 
-The skew now meets its aim, and the latest register is a top register (``g_feed[1].u_feed/readback[34]``) rather than a tile's. The rounds ran to the last one, because hold moved by 5 to 7 ps from round to round (+0.049, +0.044, +0.051 ns at the inputs of rounds 4 to 6), which the stop rule counts as gain. The change is in the flow from commit 637662c, so the top's committed views, which are run 22's, are listed in ``signoff/pending`` until the next first build.
+The skew now meets its aim, and the latest register is a top register (``g_feed[1].u_feed/readback[34]``) rather than a tile's. The rounds ran six of their seven, because hold moved by 5 to 7 ps from round to round (+0.049, +0.044, +0.051 ns at the inputs of rounds 4 to 6), which the stop rule counts as gain. The change is in the flow from commit 637662c, so the top's committed views, which are run 22's, are listed in ``signoff/pending`` until the next first build.
 
 8. Not run or not met
 =====================
 
 - EST-0026 reaches its print limit in the repair rounds and the hold stage, so the stage log check fails. A probe on run 22's hold input (repair, removal of the changed wires, global route) gave 1,001 of them, all printed by ``global_route`` itself, and the same with a placement estimate made just before it, so the estimate source of the session is not the cause. A global route in a session of its own, with no estimator behind it, was not tried.
 - The skew across the hierarchy missed its aim in run 22 (0.507 ns) and met it in run 23 (0.433 ns), which was not a build from an empty folder. The workload power (27.88 mW in run 22, 27.92 mW in run 23, with 12.35 and 12.39 mW in the clock) is above release 1.2's 27.76 and 12.09 mW after two runs, neither of which aimed at it directly.
-- The stop rule of the rounds counts hold changes of 5 to 7 ps back and forth as gain, so run 23 ran all seven rounds.
+- The stop rule of the rounds counts hold changes of 5 to 7 ps back and forth as gain, so run 23 ran six rounds.
 - The second build from an empty folder, which must match the committed views, has not been run, and neither has ``signoff run --release``.
 - Run 21 built the tile without its GDS, so its top sign-off failed ``drc``, ``lvs``, ``power`` and ``ir`` on the missing file, and its power was not measured.
 - The comparison of the SRAM models runs on two-state values only, and both ports share one clock.
+
+The record of runs 24 and 25 takes up the message limit, the stop rule, the skew and the builds from an empty folder.

@@ -4,42 +4,42 @@ LISBON-NSE is the network solver of a real-time grid simulator, hardened on IHP 
 
 ![Routed top level](doc/images/lisbon_nse_release_1_3_routed.png)
 
-The picture shows the routed top of run 22, the first build of release 1.3: the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3. Release 1.2's picture (run 18) is `doc/images/lisbon_nse_rev1_routed.png` and release 1.1's (run 17) `doc/images/lisbon_nse_routed.png`.
+The picture shows the routed top of run 25, release 1.3's second build from an empty folder: the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3. Release 1.2's picture (run 18) is `doc/images/lisbon_nse_rev1_routed.png` and release 1.1's (run 17) `doc/images/lisbon_nse_routed.png`.
 
 ## Status
 
-Release 1.3 is built once and not yet signed off. It has revision 1's function (the history port interlock and the ID revision field, ID 0x4E530104) in `rtl/` and `tb/`, a `clk` copy of the APB request and its address decode in the register bank, a 1.0 ns transition limit in every SDC, and the flow fixes of run 22's record. Run 22 ran `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone of commit f602dde with an empty build folder (1 h 59 min) and gave `SIGNOFF OPEN nse_tile: 27 passed; open: rebuilt` and `SIGNOFF OPEN lisbon_nse: 28 passed; open: rebuilt, levels`. Both were open only on the committed views, which were release 1.1's and listed as pending for the run; the top's `levels` item followed the tile's verdict. Every own check passed except the stage log check, which failed because EST-0026 reaches its print limit in the repair rounds and the hold stage. Run 22's views are committed. Run 23 then took run 22's top from its route database through the repair rounds with a change of the clock balance, which gives each tile clock pin a strong driver, and brought the skew across the hierarchy from 0.507 to 0.433 ns. That change is in the flow, so the top's committed views are listed in `signoff/pending` until the next first build. A first build of the current flow from an empty build folder, a second one that must then give `SIGNOFF PASS` at both levels on its committed views, and `signoff run --release` have not been run, so release 1.3 is not signed off and not tagged. The figures of release 1.3 below come from run 22 (`runs/run20_release_1_3.rst`) at commit f602dde.
+Release 1.3 is signed off. It has revision 1's function (the history port interlock and the ID revision field, ID 0x4E530104) in `rtl/` and `tb/`, a `clk` copy of the APB request and its address decode in the register bank, a 1.0 ns transition limit in every SDC, and the flow fixes of the run records. Run 24 built it by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 286c3b2 with an empty build folder (1 h 40 min), and its top views were committed. Run 25 ran the same command on commit 0a5f65b, again from an empty build folder (1 h 34 min), and gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed` on the committed views, with every own check passing. `signoff run --release` then passed at both levels on run 25's build folder with the pending list empty: `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed` (`runs/excerpts/release_1_3_signoff.txt`). Release 1.3 is built from commit 0a5f65b (tag `v1.3`), the commit of run 25 and of both release runs; the commits after it change documents and records only. The figures of release 1.3 in this file come from runs 24 and 25 (`runs/run24_release_1_3_builds.rst`), whose layouts are the same. The workload power misses its release aim.
 
 Release 1.2 is signed off and is built from commit 0064d1a (tag `v1.2`): release 1.1's top with the revision 1 change made as patches and as a scripted stage on release 1.1's signed-off top (runs 18 and 19). Release 1.1 (run 17) is signed off at both levels and is built from commit 38b09c5 (tag `v1.1`). Release 1.0 (run 11) is built from commit 0778427 (tag `v1.0`). The tags are set in the release checkouts and are not carried by every clone, so the commits are named here.
 
 The die is 3,981.12 x 994.14 um with a core of 3,980.16 x 986.58 um.
 
-Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4) with revision 1 in the RTL, the testbench of twelve runs with the own history SRAM model and its comparison with the kit's model, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the repair rounds and the hold stage as scripted stages, the planned clock tree, the hand-off set (`make handoff`) and the integration notes (`doc/integration.rst`). Open: the second build and the sign-off of release 1.3, the aims of release 1.3 that were missed (section Release 1.3), and the items under Weaknesses.
+Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4) with revision 1 in the RTL, the testbench of twelve runs with the own history SRAM model and its comparison with the kit's model, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the repair rounds and the hold stage as scripted stages, the planned clock tree, the hand-off set (`make handoff`) and the integration notes (`doc/integration.rst`). Open: the power aim of release 1.3 (section Release 1.3) and the items under Weaknesses.
 
 ## Targets and results
 
-The table below holds each target of the hand-off sheet against the measured result of release 1.3's first build (run 22, commit f602dde). Run records are in `runs/`.
+The table below holds each target of the hand-off sheet against the measured result of release 1.3 (run 25, commit 0a5f65b, equal to run 24). Run records are in `runs/`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.194 ns; top +0.220 ns | sign-off, run 22 |
-| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.078 ns; top +0.070 ns (`func`), +0.072 ns (`shift`) | sign-off, run 22 |
-| `pclk` | 20 ns, asynchronous | met, with the request and response bounds of one `clk` period | sign-off, run 22 |
-| Scan shift | 25 MHz | met in mode `shift` at both levels (top setup +24.5 ns) | sign-off, run 22 |
-| Setup and hold uncertainty | 0.21 ns, 0.05 ns | in every SDC, held by the check `sdc` | sign-off, run 22 |
-| Skew within `clk`, across the hierarchy | 0.7 ns | 0.507 ns slow, 0.272 ns fast, over 9,250 registers | `scripts/flat_timing.tcl`, run 22 |
-| Clock slew | 150 ps | tile 44 ps, top 84 ps | sign-off, run 22 |
-| Port budgets | as locked | met at both levels; port skew tile 0.123 ns, top 0.169 ns | sign-off, run 22 |
-| Outline | 4:1 | 3,981 x 994 um (4.005:1) | floorplan check, run 22 |
-| Tile utilization at start | 58% | 57.8% | floorplan check, run 22 |
-| Channels between tiles | at most 25 um | 24.96 um | floorplan check, run 22 |
-| Pin edges and routing layers | as specified | held by `scripts/check_floorplan.tcl` | run 22 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.052%, top 0.132%, sum 0.184% | sign-off and `scripts/ir_sum.py`, run 22 |
-| Tile flops behind clock gates | at least 85% | 99.9% (851 of 852) | `scripts/gated_share.py`, run 22 |
+| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.194 ns; top +0.252 ns | sign-off, run 25 |
+| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.078 ns; top +0.063 ns (`func`), +0.070 ns (`shift`) | sign-off, run 25 |
+| `pclk` | 20 ns, asynchronous | met, with the request and response bounds of one `clk` period | sign-off, run 25 |
+| Scan shift | 25 MHz | met in mode `shift` at both levels (top setup +24.5 ns) | sign-off, run 25 |
+| Setup and hold uncertainty | 0.21 ns, 0.05 ns | in every SDC, held by the check `sdc` | sign-off, run 25 |
+| Skew within `clk`, across the hierarchy | 0.7 ns | 0.439 ns slow, 0.290 ns fast, over 9,250 registers | `scripts/flat_timing.tcl`, run 25 |
+| Clock slew | 150 ps | tile 44 ps, top 85 ps | sign-off, run 25 |
+| Port budgets | as locked | met at both levels; port skew tile 0.123 ns, top 0.167 ns | sign-off, run 25 |
+| Outline | 4:1 | 3,981 x 994 um (4.005:1) | floorplan check, run 25 |
+| Tile utilization at start | 58% | 57.8% | floorplan check, run 25 |
+| Channels between tiles | at most 25 um | 24.96 um | floorplan check, run 25 |
+| Pin edges and routing layers | as specified | held by `scripts/check_floorplan.tcl` | run 25 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.052%, top 0.132%, sum 0.184% | sign-off and `scripts/ir_sum.py`, run 25 |
+| Tile flops behind clock gates | at least 85% | 99.9% (851 of 852) | `scripts/gated_share.py`, run 25 |
 | `FIGURE step_cycles` | at most 140 | 118 | bench, workload run |
 | `FIGURE macs_per_cycle` | at least 24 | 24 | bench, workload run |
-| Power, workload, typical | not set | 27.88 mW (clock 12.35 mW, SRAMs 8.27 mW) | sign-off, run 22 |
-| Cells | about 104,000 placed (tile 15,000, top 14,000) | 95,988 placed cells as sign-off counts them (six tiles of 12,426 and the top's 21,432); 78,163 logic cells (`all_levels_cells`) | sign-off, run 22 |
+| Power, workload, typical | not set | 27.92 mW (clock 12.39 mW, SRAMs 8.27 mW) | sign-off, run 25 |
+| Cells | about 104,000 placed (tile 15,000, top 14,000) | 96,006 placed cells as sign-off counts them (six tiles of 12,426 and the top's 21,450); 78,163 logic cells (`all_levels_cells`) | sign-off, run 25 |
 
 The planned size is corrected to the measured one in the specification (section 13): the design is neither padded nor cut.
 
@@ -109,21 +109,24 @@ Release 1.3 is the next full implementation, built from RTL with revision 1's fu
 - Revision 1 is part of `rtl/` and `tb/`, the testbench with the own two-port history SRAM model is the locked one, and both sign-off configurations name that model. `make sram-compare` runs the own model against the kit's on 100,384 random cycles without a same-word collision (94,494 reads, no mismatch) and fails on a copy with one read bit flipped.
 - The register bank copies the APB request and its address decode into `clk` registers while the synchronized request is high and takes the request from the copy one `clk` edge later, so every APB access takes one `clk` cycle longer (interface specification, section 5, review row D1). Release 1.2's worst path, the crossing from `u_apb/u_slave/req_addr[2]` to `u_apb/u_bank/rsp_rdata[1]`, now has over 5 ns of slack.
 - Every SDC sets a maximum transition of 1.0 ns (specification, section 13).
-- The flow reads the SDC after every new set of parasitics, names split tie nets apart from their cells, shares one file of procedures between the repair rounds and the hold stage, stops the rounds on gain, uses layer capacitance refitted on run 21's extracted top, and lets the rounds' clock balance remove the tree builder's delay buffers ahead of branches that routing made late (run 22's record, sections 3 and 4).
+- The flow reads the SDC after every new set of parasitics, names split tie nets apart from their cells, shares one file of procedures between the repair rounds and the hold stage, stops the rounds on gain against the best figures so far, routes the rounds and the hold stage without the global router's timing-driven pass (which printed EST-0026 up to its limit), uses layer capacitance refitted on run 21's extracted top, and lets the rounds' clock balance remove the tree builder's delay buffers ahead of branches that routing made late and drive each tile clock pin from a `sg13g2_buf_8` (records of runs 20 to 23, sections 3, 4 and 7, and of runs 24 and 25, sections 1 and 2).
 
-The aims of the release are given below, read at sign-off with the same extraction, uncertainty and OCV as before.
+The aims of the release are given below, read at sign-off with the same extraction, uncertainty and OCV as before. Release 1.3's figures are those of runs 24 and 25, the two builds from an empty build folder, whose layouts are the same.
 
-| Figure | Release 1.2 (runs 18, 19) | Release 1.3 (run 22) | Aim | Met |
+| Figure | Release 1.2 (runs 18, 19) | Release 1.3 (runs 24, 25) | Aim | Met |
 |---|---|---|---|---|
-| Setup slack, `func`, slow, top | +0.037 ns | +0.220 ns | at least +0.15 ns | yes |
+| Setup slack, `func`, slow, top | +0.037 ns | +0.252 ns | at least +0.15 ns | yes |
 | Setup slack, `func`, slow, tile | +0.145 ns | +0.194 ns | at least +0.15 ns | yes |
-| Hold slack, fast, `func` and `shift`, both levels | +0.050 ns | +0.070 ns (top), +0.078 ns (tile) | at least +0.05 ns | yes |
+| Hold slack, fast, `func` and `shift`, top | +0.050, +0.068 ns | +0.063, +0.070 ns | at least +0.05 ns | yes |
+| Hold slack, fast, tile | +0.075 ns | +0.078 ns | at least +0.05 ns | yes |
 | Transition of every standard-cell net, slow, both levels | up to 1.71 ns | at most 1.0 ns (`set_max_transition` in the SDC, check `electrical`) | at most 1.0 ns | yes |
-| Clock slew | 118 ps | 84 ps | at most 150 ps | yes |
-| Skew of `clk` across the hierarchy, slow | 0.485 ns | 0.507 ns (run 22), 0.433 ns (run 23) | at most 0.5 ns | yes in run 23, a partial rebuild |
-| Workload power, typical | 27.76 mW, clock 12.09 mW | 27.88 mW, clock 12.35 mW | neither above release 1.2 | no, one attempt |
+| Clock slew, top | 118 ps | 85 ps | at most 150 ps | yes |
+| Skew of `clk` across the hierarchy, slow | 0.485 ns | 0.439 ns | at most 0.5 ns | yes |
+| Workload power, typical | 27.76 mW, clock 12.09 mW | 27.92 mW, clock 12.39 mW | neither above release 1.2 | no |
+| Repair rounds with real work | 4 (run 17) | 3 | at most 3 | yes |
+| Route stage's estimate against extraction | +0.11 against -0.00 ns (run 17) | +0.25 against +0.08 ns | within 0.3 ns | yes |
 
-In run 22 the skew missed by 7 ps: the rounds' balance drove five tile clock pins from `sg13g2_buf_2` delay buffers (slew up to 0.161 ns), behind which a tile's registers come about 0.09 ns later than its views state. Run 23 gave those pins a `sg13g2_buf_8` (slew 0.054 ns) and met the aim with 0.433 ns, with +0.249 ns of setup, +0.066 ns of hold and 27.92 mW at its top's sign-off, but its rounds ran all seven, because hold moved by 5 to 7 ps between rounds. The clock power rose by 0.26 mW with a register mean 0.07 ns later than release 1.1's. The power aim has had no attempt aimed at it yet. `make handoff` builds release 1.3's set from run 22's layouts: 32 files checked against the manifest, workload power of the block 27.83 mW at the typical corner and 22.88 mW at the slow one, 58.5% of it in the clock trees (`runs/excerpts/handoff_run22.txt`). The worst setup and hold paths of both levels are in `runs/excerpts/*_release_1_3_*.txt`, and the 100 worst setup endpoints of the top, all between +0.220 and +0.648 ns, in `runs/excerpts/lisbon_nse_release_1_3_setup_histogram.txt`.
+The skew met its aim once the balance drove the tile clock pins from strong buffers (0.507 ns in run 22, 0.433 ns in run 23, 0.439 ns in runs 24 and 25). The power aim is missed: the workload power is 0.16 mW and the clock power 0.30 mW above release 1.2's. No attempt aimed at power was made. The changes of the release that touch it are the register bank's request copy, whose 56 flops are clocked every cycle and take 0.28 mW in run 22's power table, and the stronger drivers at the tile clock pins (+0.04 mW of clock power between runs 22 and 23). A clock gate on the request copy is the first candidate for a later release. `make handoff` builds release 1.3's set from run 25's layouts: 32 files checked against the manifest, workload power of the block with its tiles 27.87 mW at the typical corner and 22.91 mW at the slow one, 58.6% of it in the clock trees (`runs/excerpts/handoff_run25.txt`). The worst setup and hold paths of both levels are in `runs/excerpts/*_release_1_3_*.txt`, and the 100 worst setup endpoints of the top in `runs/excerpts/lisbon_nse_release_1_3_setup_histogram.txt`.
 
 ## Verification
 
@@ -131,8 +134,7 @@ The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not fr
 
 Weaknesses that are known and not yet answered:
 
-- Release 1.3: EST-0026 (a missing route to a pin when the estimator updates changed nets after global routing) reaches its print limit in the repair rounds and the hold stage, so the stage log check fails. The estimates are not used, since those nets are routed and extracted before any timing that counts, but the cause is not found.
-- Release 1.3: the workload power (27.88 mW, clock 12.35 mW in run 22) misses its aim, and the skew meets its aim only in run 23, a partial rebuild (section Release 1.3). The builds from an empty folder and the sign-off of the current flow have not been run, and the repair rounds' stop rule lets hold changes of 5 to 7 ps count as gain.
+- Release 1.3: the workload power (27.92 mW, clock 12.39 mW in runs 24 and 25) is above release 1.2's (27.76 and 12.09 mW), and no attempt aimed at it was made (section Release 1.3).
 - Release 1.3: every APB access takes one `clk` cycle longer than in release 1.2, because the register bank takes the request from its own copy.
 - The collision check sits in an own model of the history SRAM rather than in an assertion bound at the wrappers, because the sign-off command refuses a `bind` as a reach of the bench into the design. The model's counts of held accesses are taken at the macro pins and cannot tell a held access from one that became pending an edge later: on release 1.1's RTL they count 4 reads and 19 writes, so the test's check that it counted some holds does not fail release 1.1 by itself (its collision assertion does). The two-cycle read wait of the specification was not produced (the ring clear's first write came about five cycles after a step's last), a hand-written mutant that adds a needless wait to APB writes survives, and gate-level runs of the collision test were not made.
 - Mutants that survive without failing the bars, each unreachable from the ports: the lost resets of the tile's first valid flop and of its reset retiming flop (stale flags only touch the accumulator and result registers, which the next pass overwrites before any readout, also after a reset with the clock stopped), and `~mem_target[3]` stuck at 1 in `coef_req` (a history request then changes only broadcast-stage registers and the pins of disabled coefficient macros). The top's draw also leaves a clock-gate pin inversion in a tile lane, the lost reset of the request synchronizer and `b_men` of a history macro stuck at 1. The mutants of the sticky bit, of `prdata` outside completing cycles and of `u_seq.xbar_idle` are now caught.
