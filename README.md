@@ -130,7 +130,7 @@ The skew met its aim once the balance drove the tile clock pins from strong buff
 
 ## Verification
 
-The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not from the RTL, and checks every result word and the history contents against the reference model's cases. Its twelve runs take 6.5 s together and pass at both levels, on the RTL and on the netlists, and the tile is tested where it stands in the top. The sign-off command's coverage and mutant bars are met at both levels. The project's own checks are `scripts/xcheck` (four-state Icarus run, no control output unknown after reset), `scripts/scan_shift` (shift through every chain of the netlists), `scripts/gated_share.py`, `scripts/flat_timing.tcl` (stall and broadcast paths across the hierarchy, the skew across it, and every signal driver annotated), `scripts/check_floorplan.tcl`, `scripts/ir_sum.py`, `scripts/log_warnings.py` (warnings of every stage log by message ID, failing on a message that reaches its print limit) and the comparison of the own history SRAM model with the kit's (`tests/sram_compare`). Each was seen to fail once on a deliberately broken input.
+The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not from the RTL, and checks every result word and the history contents against the reference model's cases. Its twelve runs take 6.5 s together and pass at both levels, on the RTL and on the netlists, and the tile is tested where it stands in the top. The sign-off command's coverage and mutant bars are met at both levels. The project's own checks are `scripts/xcheck` (four-state Icarus run, no control output unknown after reset), `scripts/scan_shift` (shift through every chain of the netlists), `scripts/gated_share.py`, `scripts/flat_timing.tcl` (stall and broadcast paths across the hierarchy, the skew across it, and every signal driver annotated), `scripts/check_floorplan.tcl`, `scripts/ir_sum.py`, `scripts/log_warnings.py` (warnings of every stage log by message ID, failing on a message that reaches its print limit) and the comparison of the own history SRAM model with the kit's (`tests/sram_compare`). Each was seen to fail once on a deliberately broken input. `.ci/run` passed its 10 steps with an empty `HOME` in a clean clone of commit 5fca7b5 (11 min 18 s), the commit that records release 1.3.
 
 Weaknesses that are known and not yet answered:
 
