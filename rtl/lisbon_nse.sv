@@ -126,6 +126,7 @@ module lisbon_nse
     .clk               (clk),
     .rst_n             (hub_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .run               (run),
     .pass_shadow       (pass_shadow),
     .line_shadow       (line_shadow),

@@ -21,6 +21,7 @@ module nse_apb_regs
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_mode,
+  input  logic               scan_en,
 
   // Control and tables
   output logic               run,
@@ -97,6 +98,7 @@ module nse_apb_regs
     .clk               (clk),
     .rst_n             (rst_n),
     .preset_n          (preset_n),
+    .scan_en           (scan_en),
     .req               (req),
     .req_addr          (req_addr),
     .req_wdata         (req_wdata),

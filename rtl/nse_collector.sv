@@ -57,6 +57,8 @@ module nse_collector
   logic       capture_go;
   logic       capture_final;
   logic [3:0] fifo_count;
+  logic       pending_clk;
+  logic       chain_clk;
 
   assign fifo_room     = (fifo_count
                           + 4'(shift_west | shift_east)
@@ -67,17 +69,30 @@ module nse_collector
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_valid     <= 1'b0;
+      pending_valid <= 1'b0;
+    end else if (pass_done) begin
+      pending_valid <= 1'b1;
+    end else if (capture_final) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  nse_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pass_done),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pending_pass      <= '0;
       pending_step_last <= 1'b0;
       pending_step      <= '0;
-    end else if (pass_done) begin
-      pending_valid     <= 1'b1;
+    end else begin
       pending_pass      <= done_pass;
       pending_step_last <= done_step_last;
       pending_step      <= step_num;
-    end else if (capture_final) begin
-      pending_valid     <= 1'b0;
     end
   end
 
@@ -96,22 +111,35 @@ module nse_collector
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chain_busy      <= 1'b0;
-      chain_position  <= '0;
+      chain_busy     <= 1'b0;
+      chain_position <= '0;
+    end else if (capture_go) begin
+      chain_busy     <= 1'b1;
+      chain_position <= '0;
+    end else if (shift_go) begin
+      chain_busy     <= chain_position != LAST_POSITION;
+      chain_position <= chain_position + 3'd1;
+    end
+  end
+
+  nse_clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (capture_go),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk or negedge rst_n) begin
+    if (!rst_n) begin
       chain_lane      <= '0;
       chain_pass      <= '0;
       chain_step_last <= 1'b0;
       chain_step      <= '0;
-    end else if (capture_go) begin
-      chain_busy      <= 1'b1;
-      chain_position  <= '0;
+    end else begin
       chain_lane      <= capture_lane;
       chain_pass      <= pending_pass;
       chain_step_last <= pending_step_last;
       chain_step      <= pending_step;
-    end else if (shift_go) begin
-      chain_busy      <= chain_position != LAST_POSITION;
-      chain_position  <= chain_position + 3'd1;
     end
   end
 
@@ -142,6 +170,7 @@ module nse_collector
   logic [5:0] command_step;
   logic       command_final;
   logic       capture_final_command;
+  logic       command_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,13 +194,20 @@ module nse_collector
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  nse_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (shift_go),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_node  <= '0;
       command_pass  <= '0;
       command_step  <= '0;
       command_final <= 1'b0;
-    end else if (shift_go) begin
+    end else begin
       command_node  <= position_node;
       command_pass  <= chain_pass;
       command_step  <= chain_step;
@@ -189,6 +225,7 @@ module nse_collector
   logic [5:0] take_step;
   logic       take_final;
   logic       capture_final_site;
+  logic       take_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,13 +239,20 @@ module nse_collector
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  nse_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (shift_west | shift_east),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       take_node  <= '0;
       take_pass  <= '0;
       take_step  <= '0;
       take_final <= 1'b0;
-    end else if (shift_west | shift_east) begin
+    end else begin
       take_node  <= command_node;
       take_pass  <= command_pass;
       take_step  <= command_step;

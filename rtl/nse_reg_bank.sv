@@ -8,6 +8,7 @@ module nse_reg_bank
   input  logic               clk,
   input  logic               rst_n,
   input  logic               preset_n,
+  input  logic               scan_en,
 
   // Handshake from pclk
   input  logic               req,
@@ -135,22 +136,29 @@ module nse_reg_bank
   // APB slave and the decode then lie on the crossing, which the request
   // registers hold still, and only the table logic and the read multiplexer
   // run between clk flops.
-  always_ff @(posedge clk) begin
-    if (req_seen) begin
-      request_addr  <= req_addr[13:2];
-      request_wdata <= req_wdata;
-      request_write <= req_write;
-      coef_space    <= decoded_coef_space;
-      hist_space    <= decoded_hist_space;
-      sel_control   <= decoded_reg_space & (decoded_word == WORD_CONTROL);
-      sel_status    <= decoded_reg_space & (decoded_word == WORD_STATUS);
-      sel_overrun   <= decoded_reg_space & (decoded_word == WORD_OVERRUN);
-      sel_step      <= decoded_reg_space & (decoded_word == WORD_STEP);
-      sel_cycles    <= decoded_reg_space & (decoded_word == WORD_CYCLES);
-      sel_max       <= decoded_reg_space & (decoded_word == WORD_MAX);
-      sel_pass      <= decoded_reg_space & (decoded_word[4:2] == 3'b010);
-      sel_line      <= decoded_reg_space & (decoded_word[4:3] == 2'b10);
-    end
+  logic request_clk;
+
+  nse_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (req_seen),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_addr  <= req_addr[13:2];
+    request_wdata <= req_wdata;
+    request_write <= req_write;
+    coef_space    <= decoded_coef_space;
+    hist_space    <= decoded_hist_space;
+    sel_control   <= decoded_reg_space & (decoded_word == WORD_CONTROL);
+    sel_status    <= decoded_reg_space & (decoded_word == WORD_STATUS);
+    sel_overrun   <= decoded_reg_space & (decoded_word == WORD_OVERRUN);
+    sel_step      <= decoded_reg_space & (decoded_word == WORD_STEP);
+    sel_cycles    <= decoded_reg_space & (decoded_word == WORD_CYCLES);
+    sel_max       <= decoded_reg_space & (decoded_word == WORD_MAX);
+    sel_pass      <= decoded_reg_space & (decoded_word[4:2] == 3'b010);
+    sel_line      <= decoded_reg_space & (decoded_word[4:3] == 2'b10);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -178,11 +186,20 @@ module nse_reg_bank
   end
 
   // Response data
-  always_ff @(posedge clk) begin
+  logic response_clk;
+
+  nse_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (take & ~mem_space) begin
       rsp_rdata <= reg_error ? '0 : reg_rdata;
       rsp_error <= reg_error;
-    end else if (finish) begin
+    end else begin
       rsp_rdata <= mem_error ? '0 : mem_rdata;
       rsp_error <= mem_error;
     end
@@ -194,7 +211,8 @@ module nse_reg_bank
 
   // A memory access already issued is always waited for, also across presetn,
   // so that its late mem_done cannot be taken for the next request. The answer
-  // is then dropped instead of acknowledged.
+  // is then dropped instead of acknowledged. These three flags stay on the free
+  // clock, because drop must set while the window fields hold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_req  <= 1'b0;
@@ -218,14 +236,21 @@ module nse_reg_bank
   end
 
   // Request fields, held until mem_done
-  always_ff @(posedge clk) begin
-    if (take & mem_space) begin
-      mem_write  <= request_write;
-      mem_target <= coef_space ? {1'b0, request_addr[13:11]} : {3'b100, request_addr[10]};
-      mem_addr   <= coef_space ? request_addr[10:3] : request_addr[9:2];
-      mem_half   <= coef_space & request_addr[2];
-      mem_wdata  <= request_wdata;
-    end
+  logic window_clk;
+
+  nse_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (take & mem_space),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    mem_write  <= request_write;
+    mem_target <= coef_space ? {1'b0, request_addr[13:11]} : {3'b100, request_addr[10]};
+    mem_addr   <= coef_space ? request_addr[10:3] : request_addr[9:2];
+    mem_half   <= coef_space & request_addr[2];
+    mem_wdata  <= request_wdata;
   end
 
   // ---------------------------------------------------------------------------
@@ -308,7 +333,6 @@ module nse_reg_bank
       run           <= 1'b0;
       framing_error <= 1'b0;
       tick_overflow <= 1'b0;
-      overrun       <= '0;
     end else begin
       if (run_clear) begin
         run <= 1'b0;
@@ -328,11 +352,26 @@ module nse_reg_bank
         tick_overflow <= 1'b0;
       end
 
-      if (reg_commit & sel_overrun) begin
-        overrun <= {7'd0, overrun_event};
-      end else if (overrun_event & (overrun != 8'hFF)) begin
-        overrun <= overrun + 8'd1;
-      end
+    end
+  end
+
+  // Overrun counter
+  logic overrun_clk;
+
+  nse_clock_gate u_overrun_gate (
+    .clk         (clk),
+    .enable      ((reg_commit & sel_overrun) | (overrun_event & (overrun != 8'hFF))),
+    .test_enable (scan_en),
+    .gated_clk   (overrun_clk)
+  );
+
+  always_ff @(posedge overrun_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun <= '0;
+    end else if (reg_commit & sel_overrun) begin
+      overrun <= {7'd0, overrun_event};
+    end else begin
+      overrun <= overrun + 8'd1;
     end
   end
 
@@ -342,21 +381,39 @@ module nse_reg_bank
 
   assign run_start = reg_commit & sel_control & request_wdata[0] & ~run;
 
-  // A completing step wins over a clear of the largest step time.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic last_clk;
+  logic max_clk;
+
+  nse_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (step_done),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_cycles <= '0;
-      max_cycles  <= '0;
     end else begin
-      if (step_done) begin
-        last_cycles <= step_cycles;
-      end
+      last_cycles <= step_cycles;
+    end
+  end
 
-      if (step_done & ((step_cycles > max_cycles) | run_start | (reg_commit & sel_max))) begin
-        max_cycles <= step_cycles;
-      end else if (run_start | (reg_commit & sel_max)) begin
-        max_cycles <= '0;
-      end
+  // A completing step wins over a clear of the largest step time.
+  nse_clock_gate u_max_gate (
+    .clk         (clk),
+    .enable      ((step_done & (step_cycles > max_cycles)) | run_start | (reg_commit & sel_max)),
+    .test_enable (scan_en),
+    .gated_clk   (max_clk)
+  );
+
+  always_ff @(posedge max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_cycles <= '0;
+    end else if (step_done) begin
+      max_cycles <= step_cycles;
+    end else begin
+      max_cycles <= '0;
     end
   end
 
@@ -364,20 +421,41 @@ module nse_reg_bank
   // Shadow tables
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pass_table <= '0;
-      line_table <= '0;
-    end else begin
-      for (int p = 0; p < PASSES; p++) begin
-        if (reg_commit & sel_pass & (pass_index == 2'(p))) begin
-          pass_table[p] <= pass_wdata;
-        end
+  // One gate per table entry
+  for (genvar p = 0; p < PASSES; p++) begin : g_pass_entry
+    logic entry_clk;
+
+    nse_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (reg_commit & sel_pass & (pass_index == 2'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pass_table[p] <= '0;
+      end else begin
+        pass_table[p] <= pass_wdata;
       end
-      for (int e = 0; e < ENDS; e++) begin
-        if (reg_commit & sel_line & (line_index == 3'(e))) begin
-          line_table[e] <= line_wdata;
-        end
+    end
+  end
+
+  for (genvar e = 0; e < ENDS; e++) begin : g_line_entry
+    logic entry_clk;
+
+    nse_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (reg_commit & sel_line & (line_index == 3'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        line_table[e] <= '0;
+      end else begin
+        line_table[e] <= line_wdata;
       end
     end
   end

@@ -235,15 +235,38 @@ module nse_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_clk;
+  logic num_clk;
+
+  nse_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (clear_go | step_start),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_count <= '0;
-      step_num   <= '0;
     end else if (clear_go) begin
       step_count <= '0;
-    end else if (step_start) begin
+    end else begin
       step_count <= step_count + 16'd1;
-      step_num   <= step_count[5:0];
+    end
+  end
+
+  nse_clock_gate u_num_gate (
+    .clk         (clk),
+    .enable      (step_start),
+    .test_enable (scan_en),
+    .gated_clk   (num_clk)
+  );
+
+  always_ff @(posedge num_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_num <= '0;
+    end else begin
+      step_num <= step_count[5:0];
     end
   end
 
@@ -563,26 +586,46 @@ module nse_sequencer
   // Counts the edges from the start edge. A step is seen complete in the cycle
   // after its completion edge, where the count is the step's length.
   logic [15:0] cycle_count;
+  logic        cycle_clk;
+  logic        length_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  nse_clock_gate u_cycle_gate (
+    .clk         (clk),
+    .enable      (step_start | (~step_idle & (cycle_count != 16'hFFFF))),
+    .test_enable (scan_en),
+    .gated_clk   (cycle_clk)
+  );
+
+  always_ff @(posedge cycle_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
     end else if (step_start) begin
       cycle_count <= '0;
-    end else if (!step_idle && cycle_count != 16'hFFFF) begin
+    end else begin
       cycle_count <= cycle_count + 16'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_done   <= 1'b0;
-      step_cycles <= '0;
+      step_done <= 1'b0;
     end else begin
       step_done <= step_complete;
-      if (step_complete) begin
-        step_cycles <= cycle_count;
-      end
+    end
+  end
+
+  nse_clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (step_complete),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_cycles <= '0;
+    end else begin
+      step_cycles <= cycle_count;
     end
   end
 

@@ -81,6 +81,7 @@ module nse_wave_xbar
   logic       clear_active;
   logic [8:0] clear_count;
   logic       clear_issue;
+  logic       clear_clk;
 
   assign clear_issue = clear_active & ~clear_count[8];
   assign clear_busy  = clear_active;
@@ -88,14 +89,27 @@ module nse_wave_xbar
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_active <= 1'b0;
-      clear_count  <= '0;
     end else if (clear_start) begin
       clear_active <= 1'b1;
-      clear_count  <= '0;
-    end else if (clear_issue) begin
-      clear_count  <= clear_count + 9'd1;
-    end else begin
+    end else if (!clear_issue) begin
       clear_active <= 1'b0;
+    end
+  end
+
+  nse_clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clear_start | clear_issue),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_count <= '0;
+    end else if (clear_start) begin
+      clear_count <= '0;
+    end else begin
+      clear_count <= clear_count + 9'd1;
     end
   end
 
@@ -123,6 +137,7 @@ module nse_wave_xbar
     logic [WAVE_W-1:0] held_wave;
     logic [1:0]        writes_left;
     logic [5:0]        slot;
+    logic              slot_clk;
 
     assign line  = line_active[e];
     assign match = captured_valid & line.enable & (line.pass == captured_pass) & (line.node == captured_node);
@@ -154,20 +169,27 @@ module nse_wave_xbar
     assign pending_wave[e]  = held_wave;
 
     // A slow end writes slot s + d and then s + d + 1
-    always_ff @(posedge clk or negedge rst_n) begin
+    nse_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (match | granted[e]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         writes_left <= '0;
       end else if (match) begin
         writes_left <= end_slow[e] ? 2'd2 : 2'd1;
-      end else if (granted[e]) begin
+      end else begin
         writes_left <= writes_left - 2'd1;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clk) begin
       if (match) begin
         slot <= captured_step + line.delay;
-      end else if (granted[e]) begin
+      end else begin
         slot <= slot + 6'd1;
       end
     end
@@ -195,6 +217,7 @@ module nse_wave_xbar
   logic [1:0][HIST_ADDR_W-1:0] solver_addr;
   logic [1:0][WAVE_W-1:0]      solver_wave;
   logic                        write_hold;
+  logic                        apb_clk;
 
   assign write_hold = fetch_next & (fetch_next_addr == apb_addr);
 
@@ -275,11 +298,16 @@ module nse_wave_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hist_wr_req) begin
-      apb_sel  <= hist_wr_sel;
-      apb_addr <= hist_wr_addr;
-    end
+  nse_clock_gate u_apb_gate (
+    .clk         (clk),
+    .enable      (hist_wr_req),
+    .test_enable (scan_en),
+    .gated_clk   (apb_clk)
+  );
+
+  always_ff @(posedge apb_clk) begin
+    apb_sel  <= hist_wr_sel;
+    apb_addr <= hist_wr_addr;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
