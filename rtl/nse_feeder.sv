@@ -98,6 +98,7 @@ module nse_feeder
   logic       grant;
   logic       cancel;
   logic       read_wait;
+  logic       wait_clk;
 
   assign request = mem_req & (mem_target == 4'(TILE_ID));
   assign grant   = access_pending & ~issue_valid & ~stall_copy;
@@ -106,14 +107,28 @@ module nse_feeder
   always_ff @(posedge clk or negedge tile_rst_n) begin
     if (!tile_rst_n) begin
       access_pending <= 1'b0;
-      wait_count     <= '0;
     end else if (request) begin
       access_pending <= 1'b1;
-      wait_count     <= '0;
     end else if (grant || cancel) begin
       access_pending <= 1'b0;
-    end else if (access_pending && stall_copy) begin
-      wait_count     <= wait_count + 8'd1;
+    end
+  end
+
+  // A grant needs stall_copy low, so it never meets a counting edge.
+  nse_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (request | (access_pending & stall_copy & ~cancel)),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk or negedge tile_rst_n) begin
+    if (!tile_rst_n) begin
+      wait_count <= '0;
+    end else if (request) begin
+      wait_count <= '0;
+    end else begin
+      wait_count <= wait_count + 8'd1;
     end
   end
 

@@ -7,6 +7,7 @@ import argparse
 import json
 import re
 import shutil
+from concurrent.futures import ThreadPoolExecutor
 import subprocess
 import sys
 from pathlib import Path
@@ -28,6 +29,7 @@ MODULES = {
     "nse_wave_xbar":  COMMON + ["nse_wave_xbar.sv"],
     "nse_collector":  COMMON + ["nse_collector.sv"],
     "nse_sequencer":  COMMON + ["nse_sequencer.sv"],
+    "nse_feeder":     COMMON + ["nse_feeder.sv"],
 }
 
 # Held low in the proof, because scan shift is not a function of the design
@@ -182,6 +184,7 @@ def prove(top, gate_sources, work, args):
     code = run([args.sby, "-f", "equiv.sby"], folder / "sby.log", cwd=folder, timeout=args.timeout)
     log = (folder / "sby.log").read_text()
     proved = code == 0 and "successful proof by k-induction" in log and "DONE (PASS" in log
+    counterexample = "BMC failed!" in log
     failed = sorted(set(re.findall(r"failed assertion \S+ at \S*equiv_top\.sv:(\d+)", log)))
     lines = (folder / "equiv_top.sv").read_text().split("\n")
     failed = [re.sub(r"^\s*always @\* assert \((\S+) ==.*", r"\1", lines[int(n) - 1]).replace("gold_", "", 1)
@@ -190,7 +193,7 @@ def prove(top, gate_sources, work, args):
             f"release 1.3 {gold_note.split(': ', 1)[-1]}; now {gate_note.split(': ', 1)[-1]}")
     if unmatched:
         note += f"; unmatched {', '.join(unmatched)}"
-    return proved, failed, note, folder
+    return proved, counterexample, failed, note, folder
 
 
 def main():
@@ -202,7 +205,7 @@ def main():
     parser.add_argument("--expect-fail", metavar="REGISTER",
                         help="pass only if the proof fails on this output or register")
     parser.add_argument("--work", type=Path, default=PROJECT / "build" / "gate_equiv")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4, help="modules proven at once")
     parser.add_argument("--timeout", type=int, default=900, help="seconds per module")
     parser.add_argument("--depth", type=int, default=2, help="induction depth")
     parser.add_argument("--yosys", default="yosys")
@@ -224,22 +227,30 @@ def main():
                    work / "patch.log") != 0:
                 raise RunError(f"patch {args.patch} does not apply (log {work / 'patch.log'})")
             rtl = patched
-        for top in modules:
-            proved, failed, note, folder = prove(
-                top, [rtl / name for name in MODULES[top]], work, args)
+        with ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
+            results = [pool.submit(prove, top, [rtl / name for name in MODULES[top]], work, args)
+                       for top in modules]
+        for top, result in zip(modules, results):
+            proved, counterexample, failed, note, folder = result.result()
             if args.expect_fail:
                 hit = [name for name in failed if args.expect_fail in name]
-                if proved or not hit:
+                if proved or not counterexample or not hit:
                     failures += 1
                     print(f"gate_equiv FAIL {top}: expected a failed assertion on {args.expect_fail}, "
                           f"got {'a proof' if proved else ', '.join(failed) or 'no result'} (log {folder / 'sby.log'})")
                 else:
-                    print(f"gate_equiv PASS {top}: failed as expected on {', '.join(failed)}")
+                    print(f"gate_equiv PASS {top}: counterexample from an equal start, as expected, "
+                          f"on {', '.join(failed)}")
             elif proved:
                 print(f"gate_equiv PASS {top}: proved by induction ({note})")
             else:
                 failures += 1
-                reason = f"failed assertions on {', '.join(failed)}" if failed else "no proof"
+                if counterexample:
+                    reason = f"counterexample from an equal start on {', '.join(failed)}"
+                elif failed:
+                    reason = f"induction undecided on {', '.join(failed)}"
+                else:
+                    reason = "no proof"
                 print(f"gate_equiv FAIL {top}: {reason} (log {folder / 'sby.log'})")
     except RunError as error:
         print(f"gate_equiv FAIL {error}")
