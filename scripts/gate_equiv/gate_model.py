@@ -26,7 +26,33 @@ class ModelError(Exception):
     pass
 
 
-def rewrite(module, tie):
+def cut_boxes(module, new_bits):
+    """Black boxes leave the netlist: their outputs become inputs and their
+    inputs outputs, named instance.pin, so that both sides share them."""
+    boxes = [n for n, c in module["cells"].items() if not c["type"].startswith("$") and c["type"] != GATE]
+    for name in boxes:
+        cell = module["cells"].pop(name)
+        for pin, bits in cell["connections"].items():
+            direction = cell.get("port_directions", {}).get(pin)
+            if direction == "input":
+                module["ports"][f"{name}.{pin}"] = {"direction": "output", "bits": list(bits)}
+            elif direction == "output":
+                fresh = new_bits(len(bits))
+                module["ports"][f"{name}.{pin}"] = {"direction": "input", "bits": fresh}
+                # The box drove these bits, now the new input does
+                for other in module["cells"].values():
+                    for other_pin, other_bits in other["connections"].items():
+                        other["connections"][other_pin] = [fresh[bits.index(b)] if b in bits else b
+                                                           for b in other_bits]
+                for port in module["ports"].values():
+                    if port["direction"] == "output":
+                        port["bits"] = [fresh[bits.index(b)] if b in bits else b for b in port["bits"]]
+            else:
+                raise ModelError(f"black box {name} has no direction for {pin}")
+    return len(boxes)
+
+
+def rewrite(module, tie, cut=False):
     next_bit = 1 + max(
         [b for net in module["netnames"].values() for b in net["bits"] if isinstance(b, int)]
         + [b for cell in module["cells"].values() for bits in cell["connections"].values()
@@ -51,6 +77,8 @@ def rewrite(module, tie):
                  {"A": "input", "B": "input", "Y": "output"})
         return y
 
+    boxes = cut_boxes(module, new_bits) if cut else 0
+
     # Tied ports become constants
     for port_name, value in tie.items():
         port = module["ports"].pop(port_name, None)
@@ -62,6 +90,8 @@ def rewrite(module, tie):
         for cell in module["cells"].values():
             for pin, bits in cell["connections"].items():
                 cell["connections"][pin] = [constant.get(b, b) for b in bits]
+        for other in module["ports"].values():
+            other["bits"] = [constant.get(b, b) for b in other["bits"]]
         module["netnames"].pop(port_name, None)
 
     # Gate outputs
@@ -112,7 +142,7 @@ def rewrite(module, tie):
 
     for name in [n for n, c in module["cells"].items() if c["type"] == GATE]:
         del module["cells"][name]
-    return len(gates), rewritten
+    return len(gates), rewritten, boxes
 
 
 def main():
@@ -122,6 +152,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--tie", action="append", default=[], metavar="PORT=0|1",
                         help="input port held at a constant")
+    parser.add_argument("--cut-boxes", action="store_true", help="black boxes become ports")
     args = parser.parse_args()
 
     tie = {}
@@ -135,7 +166,7 @@ def main():
         design = json.load(handle)
     try:
         module = design["modules"][args.top]
-        gates, flops = rewrite(module, tie)
+        gates, flops, boxes = rewrite(module, tie, args.cut_boxes)
     except KeyError as error:
         print(f"gate_model FAIL no {error} in {args.source}")
         return 1
@@ -145,7 +176,8 @@ def main():
     design["modules"] = {args.top: module}
     with open(args.target, "w") as handle:
         json.dump(design, handle)
-    print(f"gate_model {args.top}: {gates} gates, {flops} flop cells given a load enable")
+    note = f", {boxes} black boxes cut" if boxes else ""
+    print(f"gate_model {args.top}: {gates} gates, {flops} flop cells given a load enable{note}")
     return 0
 
 

@@ -5,6 +5,7 @@
 # -----------------------------------------------------------------------------
 import argparse
 import json
+import os
 import re
 import shutil
 from concurrent.futures import ThreadPoolExecutor
@@ -30,7 +31,19 @@ MODULES = {
     "nse_collector":  COMMON + ["nse_collector.sv"],
     "nse_sequencer":  COMMON + ["nse_sequencer.sv"],
     "nse_feeder":     COMMON + ["nse_feeder.sv"],
+    "lisbon_nse":     COMMON + ["nse_coef_ram.sv", "nse_hist_ram.sv", "nse_lane.sv", "nse_tile_ctrl.sv",
+                                "nse_tile.sv", "nse_apb_slave.sv", "nse_reg_bank.sv", "nse_apb_regs.sv",
+                                "nse_sequencer.sv", "nse_assembler.sv", "nse_bcast_stage.sv", "nse_feeder.sv",
+                                "nse_collector.sv", "nse_wave_xbar.sv", "lisbon_nse.sv"],
 }
+
+# The top is proven on its own logic and wiring. Its submodules are black
+# boxes whose pins become shared ports of both sides, because the changed
+# ones are proven above and the others are the same source in both releases.
+SRAM_MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
+BOXES = {"lisbon_nse": ["nse_reset_sync", "nse_apb_regs", "nse_sequencer", "nse_assembler",
+                        "nse_bcast_stage", "nse_feeder", "nse_coef_ram", "nse_tile", "nse_collector",
+                        "nse_wave_xbar", "nse_hist_ram"]}
 
 # Held low in the proof, because scan shift is not a function of the design
 TIED = ["scan_en=0"]
@@ -91,14 +104,21 @@ def netlist(top, sources, folder, yosys):
     stub.write_text(STUB)
     flat = folder / f"{top}_flat.json"
     model = folder / f"{top}.json"
-    script = (f"read_verilog -sv {stub}; "
-              f"read_slang {' '.join(str(s) for s in sources)} --top {top}; "
+    # The wrapper's own source would replace the stub
+    sources = [s for s in sources if s.name != "nse_clock_gate.sv"]
+    boxes = "".join(f" --blackboxed-module {m}" for m in BOXES.get(top, []))
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+    libraries = "".join(f"read_liberty -lib {kit / (m + '_typ_1p20V_25C.lib')}; " for m in SRAM_MACROS)
+    script = (f"{libraries}read_verilog -sv {stub}; "
+              f"read_slang {' '.join(str(s) for s in sources)} --top {top}{boxes}; "
               f"hierarchy -top {top}; proc; flatten; opt_clean; write_json {flat}")
     if run([yosys, "-q", "-p", script], folder / "yosys.log") != 0 or not flat.exists():
         raise RunError(f"yosys could not read {top} (log {folder / 'yosys.log'})")
     command = [sys.executable, str(HERE / "gate_model.py"), str(flat), str(model), "--top", top]
     for tie in TIED:
         command += ["--tie", tie]
+    if top in BOXES:
+        command.append("--cut-boxes")
     if run(command, folder / "gate_model.log") != 0:
         raise RunError((folder / "gate_model.log").read_text().strip())
     return model, (folder / "gate_model.log").read_text().strip()
@@ -187,7 +207,7 @@ def prove(top, gate_sources, work, args):
     counterexample = "BMC failed!" in log
     failed = sorted(set(re.findall(r"failed assertion \S+ at \S*equiv_top\.sv:(\d+)", log)))
     lines = (folder / "equiv_top.sv").read_text().split("\n")
-    failed = [re.sub(r"^\s*always @\* assert \((\S+) ==.*", r"\1", lines[int(n) - 1]).replace("gold_", "", 1)
+    failed = [re.sub(r"^\s*always @\* assert \(\\?gold_(\S+) ?==.*", r"\1", lines[int(n) - 1])
               for n in failed if int(n) <= len(lines)]
     note = (f"{checked} outputs and registers, {starts} register bits started equal; "
             f"release 1.3 {gold_note.split(': ', 1)[-1]}; now {gate_note.split(': ', 1)[-1]}")
