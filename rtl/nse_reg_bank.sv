@@ -351,7 +351,6 @@ module nse_reg_bank
       end else if (reg_commit & sel_status & request_wdata[3]) begin
         tick_overflow <= 1'b0;
       end
-
     end
   end
 
