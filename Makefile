@@ -369,3 +369,15 @@ own-checks: sram-compare sram-compare-negative
 	  sta -exit scripts/flat_timing.tcl
 	$(PYTHON) scripts/ir_sum.py $(SIGNED_TILE)/report.json $(SIGNED_TOP)/report.json
 	$(PYTHON) scripts/log_warnings.py $(TILE)/logs $(TOP)/logs --out $(BUILD)/reports/log_warnings.txt
+
+# -----------------------------------------------------------------------------
+# Release 1.4 figures
+# -----------------------------------------------------------------------------
+# The top's share fails below 85% for every free register not listed with a
+# reason in scripts/top_free_registers.txt, so it is not yet an own check.
+.PHONY: top-gated-share idle-activity
+top-gated-share:
+	$(PYTHON) scripts/gated_share.py $(TOP)/final/final.odb --top lisbon_nse
+
+idle-activity:
+	$(PYTHON) scripts/idle_power/run_idle_activity.py --out $(BUILD)/idle_power
