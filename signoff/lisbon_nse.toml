@@ -128,3 +128,10 @@ built     = "build/lisbon_nse/views/lisbon_nse.lef"
 [[rebuilt]]
 committed = "views/lisbon_nse/lisbon_nse_*.lib"
 built     = "build/lisbon_nse/views/lisbon_nse_*.lib"
+
+# Solve window of the workload run: from the clk edge before the first step
+# tick to the edge that takes the 16th step's last result word, which comes
+# after its last history write (scripts/power_window/power_window.py)
+[power]
+from_ns = 173314.09
+to_ns   = 188986.39

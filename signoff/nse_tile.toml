@@ -84,3 +84,10 @@ built     = "build/nse_tile/views/nse_tile.lef"
 [[rebuilt]]
 committed = "views/nse_tile/nse_tile_*.lib"
 built     = "build/nse_tile/views/nse_tile_*.lib"
+
+# Solve window of the workload run: from the clk edge before the first step
+# tick to the edge that takes the 16th step's last result word, which comes
+# after its last history write (scripts/power_window/power_window.py)
+[power]
+from_ns = 173314.09
+to_ns   = 188986.39
