@@ -95,7 +95,7 @@ def stage_class(name):
 class Level:
     """One level of the hierarchy: instances, clock tree and registers."""
 
-    def __init__(self, tables, signoff):
+    def __init__(self, tables, signoff, activity=None):
         self.instances = {row["instance"]: row for row in read_table(
             tables / "instances.tsv", ["instance", "cell", "total_w", "register", "clock_driver"])}
         self.loads = read_table(tables / "clock_loads.tsv", ["driver", "net", "load", "cell", "pin"])
@@ -103,7 +103,7 @@ class Level:
             tables / "register_clock.tsv", ["instance", "clock_net", "clock_only_w", "leakage_w"])}
         self.report = json.loads((signoff / "report.json").read_text())
         self.figures = self.report["figures"]
-        self.activity = read_activity(signoff / "activity/activity.tcl")
+        self.activity = read_activity(activity or signoff / "activity/activity.tcl")
         self.wire = read_wire_caps(next((signoff / "parasitics").glob("typ*.spef")))
 
         # Driver of each clock net and parent of each clock driver
@@ -294,14 +294,19 @@ def main():
     parser.add_argument("--top-signoff", type=Path, required=True)
     parser.add_argument("--tile-tables", type=Path, required=True)
     parser.add_argument("--tile-signoff", type=Path, required=True)
+    parser.add_argument("--activity", type=Path, help="the activity file that the tables were made with")
+    parser.add_argument("--power-mw", type=float, help="the figure to sum to, when it is not sign-off's")
+    parser.add_argument("--tile-mw", type=float, help="each tile's figure, when it is not its sign-off run's")
     parser.add_argument("--label", default="")
     parser.add_argument("--out", type=Path, required=True)
     options = parser.parse_args()
 
-    top = Level(options.top_tables, options.top_signoff)
+    top = Level(options.top_tables, options.top_signoff, options.activity)
     tile = Level(options.tile_tables, options.tile_signoff)
     tiles = sum(1 for row in top.instances.values() if row["cell"] == "nse_tile")
-    tile_mw = tile.figures["power_mw"]
+    tile_mw = options.tile_mw if options.tile_mw is not None else tile.figures["power_mw"]
+    if options.power_mw is not None:
+        top.figures = {**top.figures, "power_mw": options.power_mw}
 
     tree = clock_tree(top)
     groups, gates = sink_groups(top)

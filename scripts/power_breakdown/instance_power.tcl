@@ -4,6 +4,9 @@
 # -----------------------------------------------------------------------------
 # Environment: POWER_SIGNOFF (a sign-off folder), POWER_ACTIVITY (optional,
 # an activity file in sign-off's format), POWER_OUT (output folder).
+# An activity file sets ::so::activity(PIN) to {transitions per second,
+# share of time high} for each pin and port, with "." for the hierarchy and
+# no escapes, and ends with the loop that applies them, as sign-off's does.
 set signoff_dir $::env(POWER_SIGNOFF)
 set out_dir     $::env(POWER_OUT)
 set activity    $signoff_dir/activity/activity.tcl
