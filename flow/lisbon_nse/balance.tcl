@@ -230,7 +230,7 @@ proc merge_span {span times} {
 # buffer drives one pin and every group below it stays inside the window
 # without it, the buffer goes instead, and its whole branch moves earlier.
 proc string_buffer {inst} {
-  if {![regexp {^delaybuf_\d+_clk$} [$inst getName]]} {
+  if {![regexp {^delaybuf_(\d+_clk|string_\d+_buffer_\d+)$} [$inst getName]]} {
     return 0
   }
   set net [[clock_iterm $inst X] getNet]

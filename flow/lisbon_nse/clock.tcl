@@ -23,6 +23,9 @@ set delay_step        0.10
 set clock_window      0.45
 set clock_late_limit  0.20
 set site_reach        150.0
+set tree_cells        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_slew         0.12
+set upper_tree_slew   0.06
 
 # -----------------------------------------------------------------------------
 # Sinks
@@ -140,6 +143,79 @@ proc sink_count {net} {
     }
   }
   return $count
+}
+
+# -----------------------------------------------------------------------------
+# Tree buffer sizes
+# -----------------------------------------------------------------------------
+# Buffers that a net drives, through buffers only
+proc buffers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      lappend found $inst
+      lappend pending [[clock_iterm $inst X] getNet]
+    }
+  }
+  return $found
+}
+
+# Worst slew in ns at the slow corner on the clock pins that a buffer drives
+proc load_slew_ns {inst} {
+  set worst 0.0
+  foreach iterm [[[clock_iterm $inst X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+  }
+  return $worst
+}
+
+# Every buffer starts at the smallest cell, and each round moves the
+# buffers whose loads see more than the slew limit one size up, since a
+# larger child also loads its parent more. Without a fresh start, buffers
+# only grow, for loads hung on the tree after it was sized.
+proc size_tree_buffers {insts limit report {fresh 1}} {
+  set file [open $report w]
+  foreach inst $insts {
+    if {$fresh} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::tree_cells 0]]
+    }
+    set size($inst) [lsearch $::tree_cells [[$inst getMaster] getName]]
+  }
+  set round 0
+  while {1} {
+    estimate_parasitics -placement
+    set raised 0
+    foreach inst $insts {
+      if {$size($inst) == [llength $::tree_cells] - 1 || [load_slew_ns $inst] <= $limit} continue
+      incr size($inst)
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::tree_cells $size($inst)]]
+      incr raised
+    }
+    puts $file "round $round: $raised buffers one size up"
+    if {!$raised || [incr round] >= 10} break
+  }
+  set over 0
+  foreach inst $insts {
+    incr count([lindex $::tree_cells $size($inst)])
+    if {[load_slew_ns $inst] > $limit} {
+      puts $file [format "%-40s %-16s %.3f ns over the limit" [$inst getName] [lindex $::tree_cells $size($inst)] [load_slew_ns $inst]]
+      incr over
+    }
+  }
+  foreach cell $::tree_cells {
+    if {[info exists count($cell)]} {
+      puts $file [format "%-16s %5d" $cell $count($cell)]
+    }
+  }
+  close $file
+  utl::info FLW 73 [format "%d clock buffers sized for %.2f ns of slew, %d still over it" [llength $insts] $limit $over]
 }
 
 # -----------------------------------------------------------------------------

@@ -135,6 +135,139 @@ detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 file mkdir $report_dir
+
+# -----------------------------------------------------------------------------
+# Free register tree and buffer sizes
+# -----------------------------------------------------------------------------
+# The builder hangs the free registers on a tree of their own and delays it
+# to the gated branches by a string of sg13g2_buf_16, each driving the next
+# one alone. That string goes, and one string of small delay cells takes its
+# place once the tree is sized.
+set free_root  [$block findInst clkbuf_regs_0_clk]
+set macro_root [$block findInst clkbuf_0_clk]
+if {$free_root eq "NULL" || $macro_root eq "NULL"} {
+  utl::error FLW 69 "the tree builder made no free register tree (clkbuf_regs_0_clk) or no gate tree (clkbuf_0_clk)"
+}
+
+# Strings between the gated branches keep their delay in small cells. Each
+# is timed before any edit, since an edited net loses its parasitics.
+set macro_buffers [concat $macro_root [buffers_below [[clock_iterm $macro_root X] getNet]]]
+set chains {}
+foreach inst $macro_buffers {
+  if {![string_buffer $inst]} continue
+  set driver ""
+  foreach iterm [[[clock_iterm $inst A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string_buffer $driver]} continue
+  set members [list $inst]
+  while {[string_buffer [set next [[string_load [lindex $members end]] getInst]]]} {
+    lappend members $next
+  }
+  set load  [string_load [lindex $members end]]
+  set delay [expr {[arrival_ns $load slow] - [arrival_ns [clock_iterm $inst A] slow]}]
+  lappend chains [list $members $load $delay]
+}
+set string_members {}
+foreach chain $chains {
+  lassign $chain members load delay
+  foreach inst $members {
+    $inst swapMaster [[ord::get_db] findMaster $delay_cell]
+    lappend string_members $inst
+  }
+}
+set free_input [clock_iterm $free_root A]
+while {1} {
+  set driver ""
+  foreach iterm [[$free_input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string_buffer $driver]} break
+  bypass_buffer $driver
+}
+
+# Each buffer of the free tree, of the site trees and below the clock gates
+# is sized to its load
+set sized [concat $free_root [buffers_below [[clock_iterm $free_root X] getNet]]]
+foreach site $site_buffers {
+  lappend sized {*}[buffers_below [[clock_iterm [lindex $site 2] X] getNet]]
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    lappend sized {*}[buffers_below [[clock_iterm $inst GCLK] getNet]]
+  }
+}
+size_tree_buffers [lsort -unique $sized] $tree_slew $report_dir/5_1_tree_sizes.rpt
+
+# Above the gates a tighter slew keeps the gated registers' insertion, which
+# sets the mean
+set upper {}
+foreach inst $macro_buffers {
+  if {$inst ni $string_members} {
+    lappend upper $inst
+  }
+}
+size_tree_buffers $upper $upper_tree_slew $report_dir/5_1_upper_tree_sizes.rpt
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Each string gains or loses stages to its former delay
+set added   0
+set removed 0
+set index   0
+foreach chain $chains {
+  lassign $chain members load delay
+  set head [clock_iterm [lindex $members 0] A]
+  set gap [expr {$delay - ([arrival_ns $load slow] - [arrival_ns $head slow])}]
+  set stages [expr {int(round($gap / $delay_step))}]
+  if {$stages > 0} {
+    delay_string $head delaybuf_string_$index $stages
+    incr added $stages
+  }
+  for {set stage 0} {$stage < -$stages && $stage < [llength $members]} {incr stage} {
+    bypass_buffer [lindex $members $stage]
+    incr removed
+  }
+  incr index
+}
+utl::info FLW 71 "[llength $chains] strings between gated branches in $delay_cell: $added stages added, $removed removed"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The string brings the free registers' mean to that of the gated ones
+set free_registers [net_registers [[clock_iterm $free_root X] getNet]]
+set site_inputs [lmap site $site_buffers { clock_iterm [lindex $site 2] A }]
+set gated_registers {}
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isOutputSignal] || $iterm eq $free_input || $iterm in $site_inputs} continue
+  lappend gated_registers {*}[registers_behind [list $iterm]]
+  set inst [$iterm getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    lappend gated_registers {*}[net_registers [[clock_iterm $inst X] getNet]]
+  }
+}
+set gated_mean [mean_arrival_ns $gated_registers slow]
+set predicted  [expr {[stages_for [expr {$gated_mean - [mean_arrival_ns $free_registers slow]}]] - 1}]
+set stage 0
+set anchor $free_input
+while {$stage < 24 && ($stage < $predicted || [mean_arrival_ns $free_registers slow] < $gated_mean - 0.05)} {
+  set anchor [delay_string $anchor free_delay_$stage 1]
+  incr stage
+  if {$stage >= $predicted} {
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 70 [format "free registers: %d at %.3f ns against %d gated at %.3f ns, %d delay stages" \
+  [llength $free_registers] [mean_arrival_ns $free_registers slow] [llength $gated_registers] $gated_mean $stage]
+global_connect
+detailed_placement
+estimate_parasitics -placement
 report_register_arrivals $report_dir/5_1_register_tree.rpt
 
 # -----------------------------------------------------------------------------
@@ -204,12 +337,13 @@ estimate_parasitics -placement
 # Each tile's pin is set so that the middle of its inner registers'
 # window, by its Liberty clock tree paths, meets the top registers' mean.
 # Where the taps come later than that, the register tree is delayed at its
-# root instead.
+# root instead. The strong buffer at each pin counts there as one stage,
+# since every pin gets one.
 set tile_middle [expr {($tile_min_insertion(slow) + $tile_max_insertion(slow)) / 2}]
 set register_mean [register_mean_ns slow]
 set latest_tile -1e9
 foreach pin $tile_pins {
-  set latest_tile [expr {max($latest_tile, [arrival_ns $pin slow] + $tile_middle)}]
+  set latest_tile [expr {max($latest_tile, [arrival_ns $pin slow] + $tile_middle + $delay_step)}]
 }
 set root_stages [stages_for [expr {$latest_tile - $register_mean}]]
 utl::info FLW 66 [format "register mean %.3f ns, latest tile middle %.3f ns: %d root delay stages" \
@@ -232,8 +366,8 @@ foreach pin $tile_pins index {0 1 2 3 4 5} {
   set anchor $pin
   for {set pass 0} {$pass < 3} {incr pass} {
     set stages [stages_for [expr {$register_mean - $tile_middle - [arrival_ns $pin slow]}]]
-    if {$pass == 0 && $stages > 1} {
-      incr stages -1
+    if {$pass == 0} {
+      set stages [expr {max(1, $stages - 1)}]
     }
     if {!$stages} break
     if {$pass == 0} {
@@ -376,6 +510,21 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 balance_clock $clock_window $delay_step slow balance0 $report_dir/5_1_clock_balance_plan.rpt
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The SRAM buffers, site strings and balance hang new loads on sized nets
+set tree_buffers {}
+foreach net [clock_tree_nets $clk_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+      lappend tree_buffers $inst
+    }
+  }
+}
+size_tree_buffers $tree_buffers $tree_slew $report_dir/5_1_tree_sizes_balanced.rpt 0
 global_connect
 detailed_placement
 estimate_parasitics -placement
