@@ -190,28 +190,27 @@ while {1} {
   bypass_buffer $driver
 }
 
-# Each buffer of the free tree, of the site trees and below the clock gates
-# is sized to its load
+# Each buffer of the free tree and of the site trees is sized to its load
 set sized [concat $free_root [buffers_below [[clock_iterm $free_root X] getNet]]]
 foreach site $site_buffers {
   lappend sized {*}[buffers_below [[clock_iterm [lindex $site 2] X] getNet]]
 }
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-    lappend sized {*}[buffers_below [[clock_iterm $inst GCLK] getNet]]
-  }
-}
 size_tree_buffers [lsort -unique $sized] $tree_slew $report_dir/5_1_tree_sizes.rpt
 
-# Above the gates a tighter slew keeps the gated registers' insertion, which
-# sets the mean
+# On the gated registers' path, above and below the gates, a tighter slew
+# keeps their insertion, which sets the mean
 set upper {}
 foreach inst $macro_buffers {
   if {$inst ni $string_members} {
     lappend upper $inst
   }
 }
-size_tree_buffers $upper $upper_tree_slew $report_dir/5_1_upper_tree_sizes.rpt
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    lappend upper {*}[buffers_below [[clock_iterm $inst GCLK] getNet]]
+  }
+}
+size_tree_buffers [lsort -unique $upper] $upper_tree_slew $report_dir/5_1_upper_tree_sizes.rpt
 global_connect
 detailed_placement
 estimate_parasitics -placement
