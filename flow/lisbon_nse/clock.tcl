@@ -178,7 +178,8 @@ proc load_slew_ns {inst} {
 
 # Every buffer starts at the smallest cell, and each round moves the
 # buffers whose loads see more than the slew limit one size up, since a
-# larger child also loads its parent more. Without a fresh start, buffers
+# larger child also loads its parent more. A round judges every buffer
+# before it changes any, so that the order of the list does not matter. Without a fresh start, buffers
 # only grow, for loads hung on the tree after it was sized.
 proc size_tree_buffers {insts limit report {fresh 1}} {
   set file [open $report w]
@@ -191,15 +192,18 @@ proc size_tree_buffers {insts limit report {fresh 1}} {
   set round 0
   while {1} {
     estimate_parasitics -placement
-    set raised 0
+    set raised {}
     foreach inst $insts {
-      if {$size($inst) == [llength $::tree_cells] - 1 || [load_slew_ns $inst] <= $limit} continue
+      if {$size($inst) < [llength $::tree_cells] - 1 && [load_slew_ns $inst] > $limit} {
+        lappend raised $inst
+      }
+    }
+    foreach inst $raised {
       incr size($inst)
       $inst swapMaster [[ord::get_db] findMaster [lindex $::tree_cells $size($inst)]]
-      incr raised
     }
-    puts $file "round $round: $raised buffers one size up"
-    if {!$raised || [incr round] >= 10} break
+    puts $file "round $round: [llength $raised] buffers one size up"
+    if {![llength $raised] || [incr round] >= 10} break
   }
   set over 0
   foreach inst $insts {
