@@ -322,6 +322,9 @@ include flow/handoff.mk
 # Own history SRAM model against the kit's
 include flow/sram_compare.mk
 
+# Gated modules proven equal to release 1.3
+include flow/gate_equiv.mk
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
@@ -352,14 +355,18 @@ SIGNED_TOP  := $(BUILD)/signoff/lisbon_nse
 # Slack histogram of the 100 worst setup endpoints of each level
 include flow/slack_histogram.mk
 
+# Power breakdown, idle point and power window
+include flow/power.mk
+
 .PHONY: signoff own-checks
 signoff: tile-signoff top-signoff
 	$(MAKE) --no-print-directory own-checks
 
 # Flat timing reads the netlists and parasitics that the sign-off runs extracted.
-own-checks: sram-compare sram-compare-negative
+own-checks: sram-compare sram-compare-negative gate-equiv gate-equiv-negative power-window power-breakdown idle-power
 	$(PYTHON) scripts/xcheck/run_xcheck.py
 	$(PYTHON) scripts/gated_share.py $(TILE)/final/final.odb
+	$(PYTHON) scripts/gated_share.py $(TOP)/final/final.odb --top lisbon_nse
 	$(PYTHON) scripts/scan_shift/run_scan_shift.py nse_tile
 	$(PYTHON) scripts/scan_shift/run_scan_shift.py lisbon_nse
 	CHECK_LEVEL=nse_tile $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
@@ -370,14 +377,3 @@ own-checks: sram-compare sram-compare-negative
 	$(PYTHON) scripts/ir_sum.py $(SIGNED_TILE)/report.json $(SIGNED_TOP)/report.json
 	$(PYTHON) scripts/log_warnings.py $(TILE)/logs $(TOP)/logs --out $(BUILD)/reports/log_warnings.txt
 
-# -----------------------------------------------------------------------------
-# Release 1.4 figures
-# -----------------------------------------------------------------------------
-# The top's share fails below 85% for every free register not listed with a
-# reason in scripts/top_free_registers.txt, so it is not yet an own check.
-.PHONY: top-gated-share idle-activity
-top-gated-share:
-	$(PYTHON) scripts/gated_share.py $(TOP)/final/final.odb --top lisbon_nse
-
-idle-activity:
-	$(PYTHON) scripts/idle_power/run_idle_activity.py --out $(BUILD)/idle_power

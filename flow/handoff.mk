@@ -25,7 +25,7 @@ HANDOFF_BENCH_STAMP ?= $(call hashes,$(HANDOFF_BENCH) $(HANDOFF_MODELS))
 
 # Files of one level: NAME
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v _physical.v _func.sdc _shift.sdc \
-                  _scan.txt _scan_order.txt _power.rpt \
+                  _scan.txt _scan_order.txt _power.rpt _power_run.rpt \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
 # Antenna figures of the kit's cells and macros
@@ -99,37 +99,49 @@ $(HANDOFF)/lisbon_nse/lisbon_nse.lef: $(HANDOFF_TOP)/views/lisbon_nse.lef $(HAND
 # -----------------------------------------------------------------------------
 # Workload power
 # -----------------------------------------------------------------------------
-# One gate-level run of the bench's workload on both final netlists gives
-# the activity of both levels. The top's netlist is the instance netlist of
-# a wrapper that takes the bench's dut, so its scope is one level down.
-# Pins of cells whose names hold the SAIF's divider go to a table.
-WORKLOAD_SAIF := $(HANDOFF_WORK)/activity/workload.saif
-WORKLOAD_PINS := $(HANDOFF_WORK)/activity/workload_pins.txt
-WORKLOAD_TOP  := TOP/lisbon_nse_tb/dut/netlist
+# Gate-level runs of the bench's workload on both final netlists give the
+# activity of both levels, once over the whole run and once over the power
+# window of the top's sign-off configuration (the 16 steps). The top's
+# netlist is the instance netlist of a wrapper that takes the bench's dut,
+# so its scope is one level down. Pins of cells whose names hold the SAIF's
+# divider go to a table.
+WORKLOAD_SAIF        := $(HANDOFF_WORK)/activity/workload.saif
+WORKLOAD_PINS        := $(HANDOFF_WORK)/activity/workload_pins.txt
+WORKLOAD_WINDOW_SAIF := $(HANDOFF_WORK)/activity/window.saif
+WORKLOAD_WINDOW_PINS := $(HANDOFF_WORK)/activity/window_pins.txt
+WORKLOAD_TOP         := TOP/lisbon_nse_tb/dut/netlist
 
-$(WORKLOAD_SAIF) $(WORKLOAD_PINS) &: $(TILE)/final/final.odb $(HANDOFF_TOP)/final/final.odb $(HANDOFF_BENCH_STAMP) \
-    $(call hashes,scripts/handoff/activity.py scripts/scan_shift/clock_gates.v)
+$(WORKLOAD_SAIF) $(WORKLOAD_PINS) $(WORKLOAD_WINDOW_SAIF) $(WORKLOAD_WINDOW_PINS) &: \
+    $(TILE)/final/final.odb $(HANDOFF_TOP)/final/final.odb $(HANDOFF_BENCH_STAMP) \
+    $(call hashes,scripts/handoff/activity.py scripts/scan_shift/clock_gates.v signoff/lisbon_nse.toml)
 	@mkdir -p $(HANDOFF_WORK)/logs
 	$(PYTHON) scripts/handoff/activity.py --top $(HANDOFF_TOP)/final/final.v --tile $(TILE)/final/final.v \
 	  --bench $(HANDOFF_BENCH) $(addprefix --model ,$(HANDOFF_MODELS)) \
 	  --work $(HANDOFF_WORK)/activity --saif $(WORKLOAD_SAIF) --pins $(WORKLOAD_PINS) \
+	  --window signoff/lisbon_nse.toml --window-saif $(WORKLOAD_WINDOW_SAIF) --window-pins $(WORKLOAD_WINDOW_PINS) \
 	  > $(HANDOFF_WORK)/logs/activity.log 2>&1
 
 TILE_SCOPES  := $(foreach index,0 1 2 3 4 5,$(WORKLOAD_TOP)/g_tile[$(index)].u_tile)
-POWER_INPUTS := $(WORKLOAD_SAIF) $(WORKLOAD_PINS) $(call hashes,scripts/handoff/power.tcl)
+POWER_INPUTS := $(WORKLOAD_SAIF) $(WORKLOAD_WINDOW_SAIF) $(call hashes,scripts/handoff/power.tcl)
 
-$(HANDOFF)/nse_tile/nse_tile_power.rpt: $(HANDOFF)/nse_tile/nse_tile_func.sdc $(TILE)/final/final.odb $(POWER_INPUTS)
-	POWER_LEVEL=nse_tile POWER_BUILD=$(BUILD) POWER_SAIF=$(WORKLOAD_SAIF) POWER_PINS=$(WORKLOAD_PINS) \
+# Report of one level on one activity: NAME, report suffix, SAIF, pin table
+define handoff_power
+$(HANDOFF)/nse_tile/nse_tile_$(1).rpt: $(HANDOFF)/nse_tile/nse_tile_func.sdc $(TILE)/final/final.odb $(POWER_INPUTS)
+	POWER_LEVEL=nse_tile POWER_BUILD=$(BUILD) POWER_SAIF=$(2) POWER_PINS=$(3) \
 	  POWER_SCOPES="$(TILE_SCOPES)" \
-	  POWER_SDC=$< POWER_OUT=$@ \
-	  $(HANDOFF_TCL) scripts/handoff/power.tcl > $(HANDOFF_WORK)/logs/nse_tile_power.log 2>&1
+	  POWER_SDC=$$< POWER_OUT=$$@ \
+	  $(HANDOFF_TCL) scripts/handoff/power.tcl > $(HANDOFF_WORK)/logs/nse_tile_$(1).log 2>&1
 
-$(HANDOFF)/lisbon_nse/lisbon_nse_power.rpt: $(HANDOFF)/lisbon_nse/lisbon_nse_func.sdc $(HANDOFF_TOP)/final/final.odb \
-                                            $(HANDOFF)/nse_tile/nse_tile_power.rpt $(TILE_ROUTED_VIEWS) $(POWER_INPUTS)
-	POWER_LEVEL=lisbon_nse POWER_BUILD=$(BUILD) POWER_SAIF=$(WORKLOAD_SAIF) POWER_PINS=$(WORKLOAD_PINS) \
+$(HANDOFF)/lisbon_nse/lisbon_nse_$(1).rpt: $(HANDOFF)/lisbon_nse/lisbon_nse_func.sdc $(HANDOFF_TOP)/final/final.odb \
+                                           $(HANDOFF)/nse_tile/nse_tile_$(1).rpt $(TILE_ROUTED_VIEWS) $(POWER_INPUTS)
+	POWER_LEVEL=lisbon_nse POWER_BUILD=$(BUILD) POWER_SAIF=$(2) POWER_PINS=$(3) \
 	  POWER_FOLDER=$(HANDOFF_TOP) POWER_SCOPES=$(WORKLOAD_TOP) \
-	  POWER_SDC=$< POWER_TILES=$(HANDOFF)/nse_tile/nse_tile_power.rpt POWER_OUT=$@ \
-	  $(HANDOFF_TCL) scripts/handoff/power.tcl > $(HANDOFF_WORK)/logs/lisbon_nse_power.log 2>&1
+	  POWER_SDC=$$< POWER_TILES=$(HANDOFF)/nse_tile/nse_tile_$(1).rpt POWER_OUT=$$@ \
+	  $(HANDOFF_TCL) scripts/handoff/power.tcl > $(HANDOFF_WORK)/logs/lisbon_nse_$(1).log 2>&1
+endef
+
+$(eval $(call handoff_power,power,$(WORKLOAD_WINDOW_SAIF),$(WORKLOAD_WINDOW_PINS)))
+$(eval $(call handoff_power,power_run,$(WORKLOAD_SAIF),$(WORKLOAD_PINS)))
 
 # -----------------------------------------------------------------------------
 # Manifest

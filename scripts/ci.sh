@@ -38,6 +38,10 @@ step top_function  signoff run signoff/lisbon_nse.toml --only lock,design,bench,
 step sram_compare          make sram-compare
 step sram_compare_negative make sram-compare-negative
 
+# Gated modules against release 1.3, and a wrong enable that must fail
+step gate_equiv          make gate-equiv GATE_EQUIV_THREADS=4
+step gate_equiv_negative make gate-equiv-negative GATE_EQUIV_THREADS=4
+
 # Tile flow through placement
 step tile_place make tile-place
 step tile_early  signoff run signoff/nse_tile.toml --early build/nse_tile/place.odb --out build/ci/early_tile -j 4

@@ -163,7 +163,7 @@ proc scope_saif {saif scope file_name} {
 }
 
 set rows {}
-set scope_file [file join [file dirname $saif] ${level}_scope.saif]
+set scope_file [file join [file dirname $saif] [file rootname [file tail $saif]]_${level}_scope.saif]
 foreach scope $::env(POWER_SCOPES) {
   scope_saif $saif $scope $scope_file
   read_saif -scope $scope $scope_file

@@ -305,7 +305,8 @@ def main():
     tile = Level(options.tile_tables, options.tile_signoff)
     tiles = sum(1 for row in top.instances.values() if row["cell"] == "nse_tile")
     tile_mw = options.tile_mw if options.tile_mw is not None else tile.figures["power_mw"]
-    if options.power_mw is not None:
+    own_figure = options.power_mw is not None
+    if own_figure:
         top.figures = {**top.figures, "power_mw": options.power_mw}
 
     tree = clock_tree(top)
@@ -341,9 +342,10 @@ def main():
     text = [f"Power breakdown{', ' + options.label if options.label else ''}\n" + "=" * 40 + "\n\n"]
     text.append(table("Top level and tiles", ["Part", "mW", "Share"],
                       [[name, f"{value:.3f}", f"{100 * value / figure:.1f}%"] for name, value in parts.items()]
-                      + [["sum of parts", f"{total:.3f}", f"{100 * total / figure:.1f}%"],
-                         ["sign-off power_mw", f"{figure:.3f}", f"error {100 * error:.2f}%"],
-                         ["sign-off clock_power_mw", f"{top.figures['clock_power_mw']:.3f}", ""]]))
+                      + [["sum of parts", f"{total:.3f}", f"{100 * total / figure:.1f}%"]]
+                      + ([["own figure", f"{figure:.3f}", f"error {100 * error:.2f}%"]] if own_figure else
+                         [["sign-off power_mw", f"{figure:.3f}", f"error {100 * error:.2f}%"],
+                          ["sign-off clock_power_mw", f"{top.figures['clock_power_mw']:.3f}", ""]])))
     text.append(table("Clock tree of the top", ["Stage class", "Count", "Cells", "Wire pF", "Pin pF", "mW"],
                       [[label, entry["count"], cells_text(entry["cells"]), f"{entry['wire_pf']:.3f}",
                         f"{entry['pin_pf']:.3f}", f"{entry['power_mw']:.3f}"]
@@ -375,7 +377,7 @@ def main():
     options.out.mkdir(parents=True, exist_ok=True)
     (options.out / "breakdown.rst").write_text("".join(text))
     figures = {
-        "label": options.label, "power_mw": figure, "clock_power_mw": top.figures["clock_power_mw"],
+        "label": options.label, "power_mw": figure, "clock_power_mw": None if own_figure else top.figures["clock_power_mw"],
         "sum_mw": total, "error": error, "parts_mw": parts,
         "clock_tree": {label: {**entry, "cells": dict(entry["cells"])} for label, entry in tree.items()},
         "sink_groups": {f"{group} / {kind}": entry for (group, kind), entry in groups.items()},
@@ -387,11 +389,12 @@ def main():
                  "gates": {gate: {**entry, "group": dict(entry["group"])} for gate, entry in tile_gates.items()}},
     }
     (options.out / "breakdown.json").write_text(json.dumps(figures, indent=2) + "\n")
-    print(f"top: parts {total:.3f} mW against sign-off {figure:.3f} mW ({100 * error:.2f}%)")
-    print(f"tile: parts {tile_total:.4f} mW against sign-off {tile_mw:.4f} mW ({100 * tile_error:.2f}%)")
+    reference = "the own figure" if own_figure else "sign-off"
+    print(f"top: parts {total:.3f} mW against {reference} {figure:.3f} mW ({100 * error:.2f}%)")
+    print(f"tile: parts {tile_total:.4f} mW against {reference} {tile_mw:.4f} mW ({100 * tile_error:.2f}%)")
     if error > TOLERANCE or tile_error > TOLERANCE:
         fail(f"parts differ from sign-off by more than {100 * TOLERANCE:.0f}%")
-    print("PASS breakdown sums to sign-off")
+    print(f"PASS breakdown sums to {reference}")
     return 0
 
 

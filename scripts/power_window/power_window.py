@@ -37,13 +37,15 @@ def simulate(work, period_ns, threads):
         if not source.is_file():
             sys.exit(f"FAIL missing source {source}")
 
-    # Same options as sign-off's workload run, plus the monitor
+    # Same options as sign-off's workload run, plus the monitor. The bench's
+    # main process is one very large function, which takes the compiler 45
+    # minutes at -O1 and a few at -O0, while the run itself is short.
     work.mkdir(parents=True, exist_ok=True)
     compile_command = [
         "verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
         "--Mdir", str(work / "obj"), "--cc", "--main", "--exe", "--build", "-j", str(threads),
-        "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "--output-groups", "4", "--output-split-cfuncs", "1000",
+        "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--output-groups", "4", "--output-split-cfuncs", "1000",
         "--top-module", design["bench"]["top"], "-o", "bench", "--x-initial", "unique", "--x-assign", "unique",
         f"-I{ROOT / 'tb'}", f"-I{ROOT / 'rtl'}", f"-I{ROOT}",
     ] + [str(source) for source in sources]
