@@ -5,7 +5,7 @@ LISBON-NSE design review
 1. Findings
 ===========
 
-The plan was reviewed twice. The first review (R1 to R16) worked concrete cases through the plan against the requirements: ordinary operation, limits, errors and mode changes, and the budgets. The second review (S1 to S6) worked cases through the fixed plan, and the plan of revision 1 (release 1.2) was worked through in the same way (C1 to C5). Finding D1 comes from the timing reports of release 1.3's first build. Every finding comes with the case that fails, and each fix is now part of the LISBON-NSE specification. A finding is serious when its case gives wrong results, loses data or hangs the block, and minor otherwise. The findings are listed below, with the testbench run or flow run that covers each.
+The plan was reviewed twice. The first review (R1 to R16) worked concrete cases through the plan against the requirements: ordinary operation, limits, errors and mode changes, and the budgets. The second review (S1 to S6) worked cases through the fixed plan, and the plan of revision 1 (release 1.2) was worked through in the same way (C1 to C5). Finding D1 comes from the timing reports of release 1.3's first build, and P1 to P5 from the plan of release 1.4. Every finding comes with the case that fails, and each fix is now part of the LISBON-NSE specification. A finding is serious when its case gives wrong results, loses data or hangs the block, and minor otherwise. The findings are listed below, with the testbench run or flow run that covers each.
 
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | ID  | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                 |
@@ -157,6 +157,57 @@ The plan was reviewed twice. The first review (R1 to R16) worked concrete cases 
 |     | bounds the crossing. It left +0.037 ns of    |          | cycle longer (interface specification,       |                            |
 |     | setup in release 1.2, and +0.09 ns after the |          | section 5).                                  |                            |
 |     | clock tree of release 1.3's first build.     |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+
+
+The plan of release 1.4 (power recovery) was worked through in the same way, and its findings P1 to P5 are listed below. G1 is the breakdown's finding that the RTL change of the release answers.
+
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| ID  | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                 |
++=====+==============================================+==========+==============================================+============================+
+| P1  | A clock gate whose enable is not the exact   | Serious  | Each changed module is proven equal to       | make gate-equiv and gate-  |
+|     | load condition passes every existing check.  |          | release 1.3's with every gate modelled as a  | equiv-negative (CI and     |
+|     | The register bank's drop flag behind the     |          | load enable, and a flag that must change     | make signoff), locked      |
+|     | memory window's gate never sets, so a        |          | while its neighbours hold keeps its own      | testbench                  |
+|     | coefficient read that waits across a presetn |          | condition. The proof fails on drop moved     |                            |
+|     | reset ends the next APB request with the old |          | behind the window gate.                      |                            |
+|     | read's data.                                 |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| P2  | Sizing the tree by the slew limit alone      | Minor    | The trunk stages and the sg13g2_buf_8 at     | flat timing after the      |
+|     | would let sg13g2_buf_2 drive a tile clock    |          | each tile pin are never resized, and every   | clock tree stage and at    |
+|     | pin, behind which the tile's registers       |          | tile pin gets its sg13g2_buf_8. A change     | sign-off (run 26)          |
+|     | arrive up to 0.09 ns later than its view     |          | near a tile pin is judged by the skew from   |                            |
+|     | states, and the skew across the hierarchy    |          | flat timing.                                 |                            |
+|     | reached 0.507 ns in run 22.                  |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| P3  | Gating more registers does not remove the    | Minor    | One string of sg13g2_buf_2 at the root of    | run 26 (predicted and      |
+|     | free registers' delay. M stays near the tile |          | the free register tree, with its length      | measured clock power,      |
+|     | pins' arrival plus 1.16 ns, while the free   |          | taken from the measured arrivals, replaces   | skew)                      |
+|     | tree without its string reaches its          |          | the builder's strings of sg13g2_buf_16. Its  |                            |
+|     | registers about 0.5 ns earlier.              |          | saving is predicted as the difference of the |                            |
+|     |                                              |          | cells.                                       |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| P4  | The power figure averages mostly APB         | Minor    | Both sign-off configurations take the power  | make power-window, run 26  |
+|     | traffic. The workload run holds 876 APB      |          | window over the 16 steps, release 1.3 is     | (releases 1.3 and 1.4 on   |
+|     | writes and 512 read-backs around 16 steps,   |          | read again on it, and the whole-run figure   | the window)                |
+|     | so the whole-run figure shows the solver     |          | stays as a second row. A script checks that  |                            |
+|     | waiting, and release 1.3's longer APB access |          | the window holds exactly the 16 steps.       |                            |
+|     | lowered its SRAM and tile figures.           |          |                                              |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| P5  | An idle point cannot come from the bench,    | Minor    | The idle point (clock running, RUN clear, no | make idle-power, run 26    |
+|     | which is locked and has its twelve runs, of  |          | traffic) is a simulation of the signed-off   | (both releases)            |
+|     | which sign-off reads one workload run.       |          | netlists of its own, read by the breakdown   |                            |
+|     |                                              |          | script and labelled as the project's own     |                            |
+|     |                                              |          | figure.                                      |                            |
++-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| G1  | Release 1.3's breakdown on the solve window: | Minor    | 42 gates over 614 registers in the register  | make gate-equiv, locked    |
+|     | 877 of the top's 4,138 clk registers are     |          | bank, crossbar, collector, sequencer and     | testbench, top gated share |
+|     | clocked on every edge, whose clock pins take |          | feeders, each enabled by its group's exact   | (run 26)                   |
+|     | 5.00 mW and their leaf buffers most of the   |          | load condition. Registers that load on every |                            |
+|     | free tree's 8.1 mW. The APB block's 394      |          | edge and groups under five registers stay    |                            |
+|     | registers alone take 2.34 mW, while its      |          | free, and are listed in the specification.   |                            |
+|     | request copy loads in 7.7% of the window's   |          |                                              |                            |
+|     | cycles.                                      |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 
 

@@ -351,12 +351,18 @@ The register tree is built by the tree builder from the root with the settings b
 Setting          Value
 ===============  =====================================================
 Root buffer      sg13g2_buf_16
-Tree buffers     sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16
+Tree buffers     sg13g2_buf_2, sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16, each sized to its load
 Leaf clusters    at most 8 sinks (Liberty's fanout limit) within 50 um
 Buffer distance  300 um
 ===============  =====================================================
 
-The builder balances its gated branches against the free registers with delay buffers of its own, which put about 0.5 ns ahead of the free registers. It adds no dummy loads, because a cell that drives nothing serves no function, and the final stage of either level fails on one.
+The builder puts the gated branches about 0.5 ns after the free registers' own tree and fills the difference with strings of sg13g2_buf_16, each driving the next one alone. From release 1.4 the flow rebuilds those parts once the tree stands:
+
+* The string ahead of the free register tree is removed. One string of sg13g2_buf_2 at the root of the free register tree takes its place, with its length computed from the measured means of the free and gated registers.
+* The strings between gated branches become strings of sg13g2_buf_2 with the delay that they had.
+* Every buffer of the register tree starts at sg13g2_buf_2 and is moved up one size at a time until the clock pins that it drives see at most 0.12 ns of slew at the slow corner on placement estimates. The buffers on the gated registers' path, above and below the gates, take 0.06 ns, because the gated registers set M.
+
+The tree adds no dummy loads, because a cell that drives nothing serves no function, and the final stage of either level fails on one. The trunk stages and the sg13g2_buf_8 at each tile pin are never resized, because the tile's window holds only for a sharp edge at its pin (10.2).
 
 The site flops of each feeder are gathered in clusters of 150 um. A cluster within 150 um of its tile's clock pin hangs on the pin's own net, and a cluster further away that holds the stall copy hangs on the tap. Each such cluster has a buffer and a string of its own, which brings its mean to M. The placer leaves some readout flops and chain gates several hundred um from their tile or in the other channel. Such a cluster without the stall copy stays on the register tree, because a branch from the tap would cost it a long string and share nothing with the tile. Every stall copy and every ``rd_sel`` flop stays on its tile's branch.
 
@@ -370,7 +376,80 @@ The tree builder balances gated branches and far leaves only coarsely, so the bu
 10.6 Clock gates and crossings
 ------------------------------
 
-Every clock gate is ``sg13g2_slgcp_1`` behind ``nse_clock_gate``, with its test enable driven by ``scan_en``. In the tile, every data register is gated by its stage's valid bit and the stall, and the valid, first and last flops by the stall alone. At least 85% of the tile's flops must be behind clock gates. The measured share comes from the run records.
+Every clock gate is ``sg13g2_slgcp_1`` behind ``nse_clock_gate``, with its test enable driven by ``scan_en``. In the top, every group of ``clk`` registers that shares a load condition stands behind one gate whose enable is exactly that condition, so the registers load on the same edges as a multiplexer flop would. A flag that must change while its neighbours hold keeps its own condition on the free clock. For example, the register bank's ``drop`` is set while a memory access waits across a ``presetn`` reset, when the memory window's fields hold, so it is never placed behind the window's gate.
+
+In the tile, every data register is gated by its stage's valid bit and the stall, and the valid, first and last flops by the stall alone. At least 85% of the tile's flops must be behind clock gates, and at least 85% of the top's ``clk`` registers. The measured shares come from the run records.
+
+The gates added to the top in release 1.4 are listed below. Register counts are flops after synthesis.
+
+=================  ===========================================  ==============================================================  =========
+Module             Instance                                     Enable                                                          Registers
+=================  ===========================================  ==============================================================  =========
+``nse_reg_bank``   ``u_request_gate``                           the synchronized APB request is high                            55
+``nse_reg_bank``   ``u_response_gate``                          a response is finished                                          33
+``nse_reg_bank``   ``u_window_gate``                            a memory window request is taken                                46
+``nse_reg_bank``   ``u_overrun_gate``                           an OVERRUN write commits, or an overrun event below 255         8
+``nse_reg_bank``   ``u_last_gate``                              a step completes                                                16
+``nse_reg_bank``   ``u_max_gate``                               a longer step completes, a run starts or MAX is written         16
+``nse_reg_bank``   ``g_pass_entry[p].u_entry_gate`` (4)         a pass table write to entry p commits                           72
+``nse_reg_bank``   ``g_line_entry[e].u_entry_gate`` (8)         a line table write to entry e commits                           136
+``nse_sequencer``  ``u_count_gate``                             a ring clear or a step starts                                   16
+``nse_sequencer``  ``u_num_gate``                               a step starts                                                   6
+``nse_sequencer``  ``u_cycle_gate``                             a step starts, or a step runs and the count is below 65,535     16
+``nse_sequencer``  ``u_length_gate``                            a step completes                                                16
+``nse_wave_xbar``  ``u_clear_gate``                             a ring clear starts or issues a word                            9
+``nse_wave_xbar``  ``g_end[e].u_slot_gate`` (8)                 line end e matches the captured word or is granted a write      64
+``nse_wave_xbar``  ``u_apb_gate``                               an APB history write is requested                               9
+``nse_collector``  ``u_pending_gate``                           a pass is done                                                  9
+``nse_collector``  ``u_chain_gate``                             a lane is captured into the readout chains                      11
+``nse_collector``  ``u_command_gate``                           the chains shift                                                14
+``nse_collector``  ``u_take_gate``                              a head is taken from the west or east chain                     14
+``nse_feeder``     ``u_wait_gate`` (one per site, 6)            an access is requested, or it waits under a stall               48
+=================  ===========================================  ==============================================================  =========
+
+The 42 gates hold 614 registers. The top's ``clk`` registers behind gates are counted from a synthesis of the RTL (``scripts/gate_equiv/rtl_gate_count.py``), without the tiles, as listed below.
+
+=========================================  ============  ============  ===========
+Release and netlist                        Behind gates  Free          Gated share
+=========================================  ============  ============  ===========
+1.3 (commit 0a5f65b), RTL count            3,262         801           80.3%
+1.4, RTL count                             3,876         189           95.4%
+1.3, flow synthesis (run 25)               3,261         877           78.8%
+1.4, flow synthesis                        3,875         265           93.6%
+=========================================  ============  ============  ===========
+
+The flow's hierarchical synthesis keeps some registers that the flat RTL count merges, so its free count is higher.
+
+The ``clk`` registers that stay free are listed below with their reasons. They are 188 flops in the synthesis that the table's groups come from (the count above differs by one flop). A gate toggles on every ``clk`` edge like about two flop clock pins, so a group of fewer than five registers is not gated.
+
+==============================================================  =========  ==========================================================
+Registers                                                       Count      Reason
+==============================================================  =========  ==========================================================
+Synchronizers and reset synchronizers                           8          load on every edge
+Register bank ``req_copied``, ``mem_req``                       2          load on every edge
+Register bank ``drop``                                          1          must set while the window fields hold
+Register bank ``ack``, ``mem_busy``, ``run``, ``framing_error``,  5          single flags with their own conditions
+``tick_overflow``
+Sequencer state (``run_state``, ``step_state``, ``step_idle``),   16         load on every edge
+tick samples, ``run_q``, ``clear_start``, ``step_done``,
+prefetch start, ``pending``, ``stall_copy``
+Sequencer ``restart_q``, ``gen_valid``, ``col_a_valid``,         6          single flags with their own conditions
+``col_b_valid``, ``prefetch_seen``, ``last_word_taken``
+Sequencer I0 flags and shadow pipeline I1 to I8                 39         load on every edge without a hub stall
+Crossbar ``captured_valid``, ``a_men``, ``hist_wr_done``,        6          load on every edge, or single flags
+``clear_active``, ``apb_pending``
+Collector handshake and FIFO (``shift_*``, ``take_*``,            18         load on every edge
+``rd_capture``, pointers, ``fifo_count``, ``res_valid``)
+Collector ``pending_valid``, ``undrained``, ``capture_lane``,    10         small groups with their own conditions
+``rd_lane``, ``chain_busy``, ``chain_position``
+Assembler read tracking, FIFO pointers and count, ``src_ready``  24         load on every edge
+Assembler ``fetch_active``, ``fetch_ring``, ``apb_pending``      4          small groups with their own conditions
+Feeders (6) ``access_pending``, read and done flags, stall and  36         load on every edge, or single flags
+valid copies
+Broadcast stages (4) valid, request and done flags              13         load on every edge, or single flags
+==============================================================  =========  ==========================================================
+
+Each module changed in release 1.4 must stay cycle-equal to release 1.3 with every gated register taken as a register on ``clk`` that loads when its gate's enable or test enable is high, and with ``scan_en`` low.
 
 The only paths between ``clk`` and ``pclk`` start at a handshake flop or at a request or response data register. They are constrained with ``set_max_delay -datapath_only`` to one ``clk`` period (7.14 ns), which keeps the data ahead of the synchronized request or acknowledge that qualifies it. The reset pins are asynchronous. In ``func`` mode they drive only the clears of their synchronizers, so only their wires are bounded and they carry no hold check.
 
@@ -495,8 +574,12 @@ Figure                                Goal     Definition
 
 With ``LANES`` = 3 the second figure is 18, which would stand as a listed miss against the goal of 24.
 
+Power is read on the solve window, which holds the 16 steps of the workload run from the rising edge ahead of the first step tick to the edge of the 16th step's last accepted result word (173,314.09 to 188,986.39 ns, 2,195 ``clk`` cycles). Both sign-off configurations take it, and the IR-drop analysis therefore sees the solve's current. The whole run, which is mostly APB configuration and read-back with the solver waiting, is read as a second figure. ``make power-window`` simulates the RTL with a monitor and fails unless the configured window holds exactly those 16 steps.
+
+The idle point is the project's own figure and comes from no bench run. ``make idle-power`` simulates the signed-off netlists with the clock running, ``RUN`` clear and no APB or source traffic, from 100 cycles after reset over 2,000 ``clk`` cycles, and reads the power of every instance on that activity in the way that sign-off does. ``make power-breakdown`` splits sign-off's windowed power by part and fails when the parts differ from sign-off's figure by more than 1%.
+
 A check at the top ports cannot tell an APB read made in a write's cycle from one made a cycle earlier, because the request crosses a synchronizer that may take one edge more. The port rule of section 5 is therefore checked at both history macros by the testbench's own model of the two-port macro (``tb/history_sram_model.sv``), which both sign-off configurations name as the macro's model. The model is written from the macro's datasheet behaviour, with the read behaviour of the kit's model. A model is used in place of a bound assertion because sign-off refuses a ``bind`` as a reach of the testbench into the design. At every rising edge the model fails the run when port A writes and port B reads one word. At its pins it counts the reads that waited for a port A write of their word and the writes that waited for a prefetch read, and it records the longest read wait.
 
 The collision run aims APB history reads at the crossbar's writes of their word, over fast and slow line ends and at a step's last write followed by the ring clear, and it aims APB history writes at the prefetch's reads of their word. Each aim is swept over seven cycles of the request's start while the ``pclk`` phase drifts. Every read and every solved step is checked against the reference model. The run also fails when the model does not stand for both macros, when no read or no write was held, or when a read waited more than two cycles. It fails on release 1.1's RTL (run record "Runs 18 and 19: the revision 1 change (release 1.2)", section 5).
 
-The sign-off command checks the testbench on RTL and netlists, equivalence, clock-domain crossings, timing in both modes at both corners, the power grid and the layout. The project's own scripts cover the rest. These are the flat timing of the stall and broadcast paths and of the tile port budgets (``scripts/flat_timing.tcl``), the floorplan and scan check (``scripts/check_floorplan.py``), a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and the count of gated tile flops. The results of every run are kept in runs/.
+The sign-off command checks the testbench on RTL and netlists, equivalence, clock-domain crossings, timing in both modes at both corners, the power grid and the layout. The project's own scripts cover the rest. These are the flat timing of the stall and broadcast paths and of the tile port budgets (``scripts/flat_timing.tcl``), the floorplan and scan check (``scripts/check_floorplan.py``), a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, the counts of gated flops of both levels, the proof of the gated modules against release 1.3 (``make gate-equiv``) and the power figures above. The results of every run are kept in runs/.
