@@ -1,0 +1,101 @@
+==========================================
+Runs 26 and on: release 1.4, power recovery
+==========================================
+
+Release 1.4 recovers power in the top's clock tree and registers, with the function, the throughput, the APB latency and release 1.3's margins kept. This record gives release 1.3's power read again on the solve window, its breakdown by part, the prediction for each lever, and the runs that built release 1.4.
+
+1. Power window
+===============
+
+The workload run holds 876 APB configuration writes and 512 history read-backs around 16 steps, so its whole-run figure mostly shows the solver waiting. The window was found by ``scripts/power_window/power_window.py``, which runs the locked testbench's workload on the RTL with a monitor bound into the top, with sign-off's simulator options and ``+period_ns=7.14``. Sign-off's RTL and netlist logs of the workload run in run 25 are identical, so the RTL's times are the netlist's.
+
+========================================  ==============
+Event                                     Time (ns)
+========================================  ==============
+First ``step_tick`` (falling edge)        173,317.66
+Last history write of step 16             188,950.69
+Last accepted result word of step 16      188,986.39
+Window opens (rising edge before tick)    173,314.09
+Window closes                             188,986.39
+========================================  ==============
+
+Sign-off counts transitions in (from, to], so the window holds exactly 2,195 ``clk`` cycles. The same script on release 1.4's RTL found the same four times, so the window brackets the same steps in both releases (``make power-window``, 64 s). With ``to_ns`` one period late the script fails.
+
+2. Release 1.3 on the window
+============================
+
+Release 1.3 was read again from run 25's layout with the window set (``signoff run --only power,ir`` at both levels). The tile's windowed report was not taken up by the top in that partial run (sign-off noted that the tile's power was only what Liberty and ``power.macro_mw`` state), so the top's windowed figure was read once more with ``macro_mw.nse_tile`` set by hand to the tile's windowed 8.356 mW. That setting was not committed. The whole-run figures are run 25's.
+
+=========================  ============  ==========  ============  ==========
+Figure (typical, mW)       Top, window   Top, run    Tile, window  Tile, run
+=========================  ============  ==========  ============  ==========
+``power_mw``               97.72         27.92       8.356         1.088
+``clock_power_mw``         15.50         12.39       2.159         0.656
+``sequential_power_mw``    11.25         6.62        3.152         0.257
+``combinational_power_mw`` 2.26          0.64        3.044         0.175
+``macro_power_mw``         68.70         8.27        0             0
+IR drop                    0.172%        0.132%      0.097%        0.052%
+=========================  ============  ==========  ============  ==========
+
+Note that ``macro_power_mw`` holds the six tiles as well as the SRAMs. Release 1.3's 8.27 mW over the whole run are 1.74 mW of SRAMs and 6.53 mW of tiles, and on the window 18.57 mW and 50.13 mW.
+
+3. Breakdown of release 1.3
+===========================
+
+``scripts/power_breakdown/breakdown.py`` splits sign-off's power of both levels by part, on sign-off's netlists, parasitics and activity. ``instance_power.tcl`` reads each instance's power as sign-off's power script does (it reproduces sign-off's ``instances.tsv`` exactly), and a second pass with every register's data pins quiet gives the registers' clock pin power. The parts sum to sign-off's figure with an error of 0.00% on both readings, and the script fails on a truncated table and on a mismatch of 1.9%. The full tables are in ``runs/excerpts/power_breakdown_release_1_3_window.txt``, ``..._whole_run.txt`` and ``..._idle.txt``. Their main rows are given below.
+
+=================================  ============  ==========  ==========
+Part (mW)                          Window        Whole run   Idle (own)
+=================================  ============  ==========  ==========
+Top clock tree                     15.51         12.39       12.16
+Top registers, clock pins          7.45          5.26        5.52
+Top registers, other               3.80          1.36        0.00
+Top combinational and hold         2.26          0.65        0.00
+SRAMs                              18.57         1.74        0.26
+Tiles (six)                        50.13         6.53        3.84
+Sum                                97.72         27.92       21.79
+=================================  ============  ==========  ==========
+
+On the window the top's clock tree splits as follows. The free register tree holds 241 sg13g2_buf_16 (8.13 mW, of which its leaf level takes 3.62 mW). The tree builder's delay buffers are 54 sg13g2_buf_16 and two sg13g2_buf_2 (1.64 mW), the gated branches take 3.17 mW, the trunk 0.87 mW, the balance strings 0.56 mW, the site branches 0.44 mW and the 84 clock gates 0.26 mW. Of the top's registers, 877 of 4,138 ``clk`` registers are free (78.8% gated in the flow's synthesis), and their clock pins take 5.00 mW: the APB block's ``clk`` side 394 registers and 2.34 mW, the hub 307 registers and 1.66 mW, and the feeders 120 registers and 0.69 mW. The existing gates are open in 0 to 44% of the window's cycles. Of the SRAMs, each coefficient macro takes 3.09 mW, with its enable high in 43.7% of the cycles, and the history macros take 0.02 mW each.
+
+The idle point is the project's own figure (``make idle-power``): the signed-off netlists are simulated with the clock running, ``RUN`` clear and no traffic, over 2,000 ``clk`` cycles from 100 cycles after reset, and every instance's power is read on that activity. Only clock nets toggle, every top clock gate stays closed, and one gate of each tile is open. Release 1.3 takes 21.79 mW there, of which 12.16 mW is the top's clock tree.
+
+4. Predictions
+==============
+
+Each lever was predicted from the breakdown on the window before a run tried it. The figures overlap and do not add.
+
+======================================================  ===========  =================================================
+Lever                                                   Predicted    Basis
+======================================================  ===========  =================================================
+1. Gate the top's free registers                        about 4.9    the APB block's clock pins and leaf buffers
+                                                                     (2.34 + 1.75 mW) closed in 92% of cycles, half
+                                                                     of the other free registers closed in 56%, less
+                                                                     3 uW for each new gate
+2. One string of small cells for the free registers     about 1.25   the builder's buf_16 string (1.105 mW internal
+                                                                     and 0.187 mW of input pins), less about 0.03 mW
+                                                                     for eight sg13g2_buf_2
+3. Size the register tree to its loads                  4 to 5       Liberty energy per edge (buf_16 0.082 pJ,
+                                                                     buf_8 0.041, buf_4 0.020): 586 stages of up to
+                                                                     42 fF to buf_4, 302 to buf_8, less where lever 1
+                                                                     closes their branches
+4. No SRAM access whose data nobody uses                about 0      the coefficient enable is high for about 60
+                                                                     cycles a step, each reading a column in use
+======================================================  ===========  =================================================
+
+The aim of 10% on the window asks for 9.8 mW, and levers 1 to 3 come to roughly 8 to 10 mW, so it is tight. Lever 4 finds no access whose data is unused, so no RTL change was made for it. Gating each coefficient macro's ``A_CLK`` while its enable is low would save at most 0.3 mW and was not tried.
+
+Levers 2 and 3 were first tried at the clock tree stage on release 1.3's placement, with OpenSTA at the typical corner on sign-off's whole-run activity (the method reads 12.394 mW on run 25's final netlist against sign-off's 12.393 mW).
+
+==========================================  ===================  =====================
+Figure at the clock tree stage              Release 1.3's tree   Sized tree
+==========================================  ===================  =====================
+Clock cells buf_16 / buf_8 / buf_4 / buf_2 1078 / 32 / 10 / 98  219 / 522 / 283 / 212
+Clock cell power, whole-run activity        11.12 mW             6.33 mW
+M, slow (spread)                            2.026 ns (0.515)     2.135 ns (0.492)
+Tile pins, M less pin arrival               1.105 to 1.213 ns    1.099 to 1.211 ns
+Worst clock slew at a register, slow        0.168 ns             0.145 ns
+Setup / hold after the stage's repair       +0.053 / +0.080 ns   +0.059 / +0.080 ns
+==========================================  ===================  =====================
+
+The string and the sizing were predicted at 5.2 mW and measured at 4.14 mW, because the switching power of each leaf net stays whatever its driver's size. The string alone (five sg13g2_buf_16 for one sg13g2_buf_2) saves about 0.15 mW, and the sizing the rest. The gated branches' strings and upper tree were predicted at 1.3 mW and measured at 0.88 mW. A variant that added the root delay one stage at a time brought M at this stage down to 2.034 ns, but the spread rose to 0.547 ns and the skew across the hierarchy to 0.907 ns (a ``g_feed[5]`` stall flop), so it was dropped. Two runs of an earlier version of the sizing gave M of 2.050 and 2.143 ns, because a buffer's size depended on the order of the resizes within a round. Each round now judges every buffer before it resizes any, and a second run of that version gave the same tree up to the balance stage.
