@@ -77,9 +77,11 @@ module nse_collector
     end
   end
 
+  // A gate whose registers have a reset stays open while the reset is low, so
+  // that a simulation starting in reset gives them an edge to reset on.
   nse_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (pass_done),
+    .enable      (pass_done | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -124,7 +126,7 @@ module nse_collector
 
   nse_clock_gate u_chain_gate (
     .clk         (clk),
-    .enable      (capture_go),
+    .enable      (capture_go | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (chain_clk)
   );
@@ -196,7 +198,7 @@ module nse_collector
 
   nse_clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (shift_go),
+    .enable      (shift_go | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
@@ -241,7 +243,7 @@ module nse_collector
 
   nse_clock_gate u_take_gate (
     .clk         (clk),
-    .enable      (shift_west | shift_east),
+    .enable      (shift_west | shift_east | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (take_clk)
   );

@@ -115,9 +115,11 @@ module nse_feeder
   end
 
   // A grant needs stall_copy low, so it never meets a counting edge.
+  // A gate whose registers have a reset stays open while the reset is low, so
+  // that a simulation starting in reset gives them an edge to reset on.
   nse_clock_gate u_wait_gate (
     .clk         (clk),
-    .enable      (request | (access_pending & stall_copy & ~cancel)),
+    .enable      (request | (access_pending & stall_copy & ~cancel) | ~tile_rst_n),
     .test_enable (scan_en),
     .gated_clk   (wait_clk)
   );

@@ -357,9 +357,11 @@ module nse_reg_bank
   // Overrun counter
   logic overrun_clk;
 
+  // A gate whose registers have a reset stays open while the reset is low, so
+  // that a simulation starting in reset gives them an edge to reset on.
   nse_clock_gate u_overrun_gate (
     .clk         (clk),
-    .enable      ((reg_commit & sel_overrun) | (overrun_event & (overrun != 8'hFF))),
+    .enable      ((reg_commit & sel_overrun) | (overrun_event & (overrun != 8'hFF)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (overrun_clk)
   );
@@ -385,7 +387,7 @@ module nse_reg_bank
 
   nse_clock_gate u_last_gate (
     .clk         (clk),
-    .enable      (step_done),
+    .enable      (step_done | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (last_clk)
   );
@@ -401,7 +403,7 @@ module nse_reg_bank
   // A completing step wins over a clear of the largest step time.
   nse_clock_gate u_max_gate (
     .clk         (clk),
-    .enable      ((step_done & (step_cycles > max_cycles)) | run_start | (reg_commit & sel_max)),
+    .enable      ((step_done & (step_cycles > max_cycles)) | run_start | (reg_commit & sel_max) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (max_clk)
   );
@@ -426,7 +428,7 @@ module nse_reg_bank
 
     nse_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (reg_commit & sel_pass & (pass_index == 2'(p))),
+      .enable      ((reg_commit & sel_pass & (pass_index == 2'(p))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -445,7 +447,7 @@ module nse_reg_bank
 
     nse_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (reg_commit & sel_line & (line_index == 3'(e))),
+      .enable      ((reg_commit & sel_line & (line_index == 3'(e))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -238,9 +238,11 @@ module nse_sequencer
   logic count_clk;
   logic num_clk;
 
+  // A gate whose registers have a reset stays open while the reset is low, so
+  // that a simulation starting in reset gives them an edge to reset on.
   nse_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (clear_go | step_start),
+    .enable      (clear_go | step_start | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
@@ -257,7 +259,7 @@ module nse_sequencer
 
   nse_clock_gate u_num_gate (
     .clk         (clk),
-    .enable      (step_start),
+    .enable      (step_start | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (num_clk)
   );
@@ -591,7 +593,7 @@ module nse_sequencer
 
   nse_clock_gate u_cycle_gate (
     .clk         (clk),
-    .enable      (step_start | (~step_idle & (cycle_count != 16'hFFFF))),
+    .enable      (step_start | (~step_idle & (cycle_count != 16'hFFFF)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (cycle_clk)
   );
@@ -616,7 +618,7 @@ module nse_sequencer
 
   nse_clock_gate u_length_gate (
     .clk         (clk),
-    .enable      (step_complete),
+    .enable      (step_complete | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (length_clk)
   );

@@ -96,9 +96,11 @@ module nse_wave_xbar
     end
   end
 
+  // A gate whose registers have a reset stays open while the reset is low, so
+  // that a simulation starting in reset gives them an edge to reset on.
   nse_clock_gate u_clear_gate (
     .clk         (clk),
-    .enable      (clear_start | clear_issue),
+    .enable      (clear_start | clear_issue | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clear_clk)
   );
@@ -171,7 +173,7 @@ module nse_wave_xbar
     // A slow end writes slot s + d and then s + d + 1
     nse_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (match | granted[e]),
+      .enable      (match | granted[e] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -189,7 +191,7 @@ module nse_wave_xbar
     always_ff @(posedge slot_clk) begin
       if (match) begin
         slot <= captured_step + line.delay;
-      end else begin
+      end else if (granted[e]) begin
         slot <= slot + 6'd1;
       end
     end
