@@ -141,7 +141,9 @@ File                          Contents
 ``NAME_shift.sdc``
 ``NAME_scan.txt``,            scan chains, ports, clocks, shift protocol and the order of each chain
 ``NAME_scan_order.txt``
-``NAME_power.rpt``            workload power at the typical and slow corners with the clock's share
+``NAME_power.rpt``            workload power on the solve window at the typical and slow corners,
+                              with the clock's share
+``NAME_power_run.rpt``        the same over the whole workload run
 ============================  ======================================================================
 
 The kit characterizes the SRAM macros at its fast corner at 1.32 V and -55 C, and the block's fast views use those models with the standard cells at 1.32 V and -40 C. Instance names of the top hold slashes, so its SPEF states a bar (``|``) as the hierarchy divider, and a reader must use the divider that the file states. The constraint files in constraints/ source the sign-off command's helper procedures, while the resolved files of the hand-off set read on their own.

@@ -99,3 +99,20 @@ Setup / hold after the stage's repair       +0.053 / +0.080 ns   +0.059 / +0.080
 ==========================================  ===================  =====================
 
 The string and the sizing were predicted at 5.2 mW and measured at 4.14 mW, because the switching power of each leaf net stays whatever its driver's size. The string alone (five sg13g2_buf_16 for one sg13g2_buf_2) saves about 0.15 mW, and the sizing the rest. The gated branches' strings and upper tree were predicted at 1.3 mW and measured at 0.88 mW. A variant that added the root delay one stage at a time brought M at this stage down to 2.034 ns, but the spread rose to 0.547 ns and the skew across the hierarchy to 0.907 ns (a ``g_feed[5]`` stall flop), so it was dropped. Two runs of an earlier version of the sizing gave M of 2.050 and 2.143 ns, because a buffer's size depended on the order of the resizes within a round. Each round now judges every buffer before it resizes any, and a second run of that version gave the same tree up to the balance stage.
+
+5. Run 26: first build of the change
+====================================
+
+Run 26 built the top from synthesis with the new gates and the sized tree in a development folder that held run 25's tile, and signed off the tile first (``FLOW_THREADS=8 make -j2 signoff``). The tile's sign-off failed in two checks, and the top's route was stopped.
+
+::
+
+    FAIL  gatesim      20 of 24 items passed, 340 s
+            fail synth/test=apb,seed=7: fails from seed3: BENCH FAIL 35 errors in test apb, after:
+            ERROR [apb] 655000 ps cycle 92: OVERRUN after reset (0x000c) reads 0x00000058, expected 0x00000000
+    FAIL  record       16 of 17 items passed, 0 s
+            fail power_mw: 8.3556, recorded as 1.088 (within 0.0218)
+
+The tile's sign-off simulates the tile's netlists inside the top's RTL, and its seed 3 starts every register from a random value with the reset already low. The new gates were closed during reset, so the registers behind them saw neither a falling reset edge nor a clock edge, and OVERRUN, STEP, the step times and the table entries kept their random start values. Release 1.3 clocked those registers on every edge, so the first edge in reset cleared them. A flop with an asynchronous reset clears without a clock in silicon, so the fault lies in how the netlist simulations start. The fix keeps every new gate whose registers have a reset open while that reset is low. The crossbar's slot register, which shares its end's gate and has no reset, now holds unless its end is granted, so that the open gate changes nothing. The gate proof passed 7 of 7 modules again, and the tile's gatesim passed 24 of 24.
+
+The record check compares the figures with ``runs/signoff.csv``. The tile's power moved from 1.088 to 8.356 mW because sign-off now reads the solve window, and the build of the release records the new figures (``SIGNOFF_ARGS=--record``).
