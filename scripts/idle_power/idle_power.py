@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     options = parser.parse_args()
+    options.top_signoff = options.top_signoff.resolve()
+    options.tile_signoff = options.tile_signoff.resolve()
     out = options.out.resolve()
     activity = out / "activity"
     out.mkdir(parents=True, exist_ok=True)
