@@ -176,6 +176,18 @@ proc load_slew_ns {inst} {
   return $worst
 }
 
+# Instances each once, in the order of their names. Handles sort by their
+# addresses, which change from run to run, and the order in which buffers are
+# swapped decides the order of the pins on their nets and so the estimated
+# wires.
+proc unique_by_name {insts} {
+  set named [dict create]
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  lmap name [lsort [dict keys $named]] { dict get $named $name }
+}
+
 # Every buffer starts at the smallest cell, and each round moves the
 # buffers whose loads see more than the slew limit one size up, since a
 # larger child also loads its parent more. A round judges every buffer

@@ -195,7 +195,7 @@ set sized [concat $free_root [buffers_below [[clock_iterm $free_root X] getNet]]
 foreach site $site_buffers {
   lappend sized {*}[buffers_below [[clock_iterm [lindex $site 2] X] getNet]]
 }
-size_tree_buffers [lsort -unique $sized] $tree_slew $report_dir/5_1_tree_sizes.rpt
+size_tree_buffers [unique_by_name $sized] $tree_slew $report_dir/5_1_tree_sizes.rpt
 
 # On the gated registers' path, above and below the gates, a tighter slew
 # keeps their insertion, which sets the mean
@@ -210,7 +210,7 @@ foreach inst [$block getInsts] {
     lappend upper {*}[buffers_below [[clock_iterm $inst GCLK] getNet]]
   }
 }
-size_tree_buffers [lsort -unique $upper] $upper_tree_slew $report_dir/5_1_upper_tree_sizes.rpt
+size_tree_buffers [unique_by_name $upper] $upper_tree_slew $report_dir/5_1_upper_tree_sizes.rpt
 global_connect
 detailed_placement
 estimate_parasitics -placement
