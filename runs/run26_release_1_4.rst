@@ -116,3 +116,40 @@ Run 26 built the top from synthesis with the new gates and the sized tree in a d
 The tile's sign-off simulates the tile's netlists inside the top's RTL, and its seed 3 starts every register from a random value with the reset already low. The new gates were closed during reset, so the registers behind them saw neither a falling reset edge nor a clock edge, and OVERRUN, STEP, the step times and the table entries kept their random start values. Release 1.3 clocked those registers on every edge, so the first edge in reset cleared them. A flop with an asynchronous reset clears without a clock in silicon, so the fault lies in how the netlist simulations start. The fix keeps every new gate whose registers have a reset open while that reset is low. The crossbar's slot register, which shares its end's gate and has no reset, now holds unless its end is granted, so that the open gate changes nothing. The gate proof passed 7 of 7 modules again, and the tile's gatesim passed 24 of 24.
 
 The record check compares the figures with ``runs/signoff.csv``. The tile's power moved from 1.088 to 8.356 mW because sign-off now reads the solve window, and the build of the release records the new figures (``SIGNOFF_ARGS=--record``).
+
+6. Run 27: the change with reset-open gates
+===========================================
+
+Run 27 rebuilt the top from synthesis with the fixed RTL in the same folder and ran ``make signoff`` with ``SIGNOFF_ARGS=--record``. The tile passed (``SIGNOFF PASS nse_tile: 29 passed``). The top passed 30 checks and failed only ``rebuilt``, since its Liberty views are new, and every own check passed on its sign-off folders. Its views were committed.
+
+======================================  ====================  ====================
+Figure (top)                            Release 1.3 (run 25)  Run 27
+======================================  ====================  ====================
+Setup slack, ``func``, slow             +0.252 ns             +0.180 ns
+Hold slack, fast, ``func`` / ``shift``  +0.063 / +0.070 ns    +0.070 / +0.070 ns
+M, slow (sign-off mean arrival)         2.383 ns              2.351 ns
+Skew within ``clk`` across hierarchy    0.439 ns              0.450 ns (slow), 0.312 ns (fast)
+Port skew                               0.167 ns              0.193 ns
+Clock slew                              85 ps                 109 ps
+Placed cells                            21,450                20,573
+Power on the window / clock             97.72 / 15.50 mW      87.39 / 8.59 mW
+Power over the whole run / clock        27.92 / 12.39 mW      18.92 / 6.68 mW
+Idle point (own figure)                 21.79 mW              12.22 mW
+Top ``clk`` registers behind gates      78.8%                 93.6%
+======================================  ====================  ====================
+
+The global route stage read +0.06 ns of setup with a register spread of 0.836 ns at the slow corner (run 25: 0.684 ns), since the sized tree's small buffers answer the routed wires more than release 1.3's sg13g2_buf_16 did. The repair rounds brought it into the window: five rounds, of which four changed the layout, with 57 and 15 clock edits in rounds 2 and 3.
+
+::
+
+    round  func_setup  func_hold shift_setup shift_hold  setup_tns   hold_tns   slew    cap  clock_edits
+    in 1        0.162     -0.086     24.399     -0.039      0.000     -0.456     21      0            -
+    in 2        0.164      0.038     24.383      0.046      0.000      0.000     11      0           57
+    in 3        0.180      0.037     24.402      0.050      0.000      0.000      0      0           15
+    in 4        0.180      0.050     24.402      0.050      0.000      0.000      0      0            0
+    in 5        0.180      0.052     24.402      0.052      0.000      0.000      0      0            0
+
+7. Run 28: a clean build that differed
+======================================
+
+Run 28 started the same command in a clean clone of the commit with run 27's views. Its placement was byte-equal to run 27's, but its clock tree stage sized one buffer differently (``1045 clock buffers sized for 0.06 ns of slew, 47 still over it`` in run 27, 48 in run 28), and its global route read +0.07 ns against +0.06 ns, so its views could not have matched. The sizing took its buffers in the order of their database handles, whose text follows memory addresses, and the order of the swaps decides the order of pins on each net and so the wires that the estimate builds. The buffers are now taken in the order of their names. Two clock tree stages run side by side on run 27's placement then gave byte-equal databases and logs. Run 28 was stopped.

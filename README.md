@@ -128,13 +128,61 @@ The aims of the release are given below, read at sign-off with the same extracti
 
 The skew met its aim once the balance drove the tile clock pins from strong buffers (0.507 ns in run 22, 0.433 ns in run 23, 0.439 ns in runs 24 and 25). The power aim is missed: the workload power is 0.16 mW and the clock power 0.30 mW above release 1.2's. No attempt aimed at power was made. The changes of the release that touch it are the register bank's request copy, whose 56 flops are clocked every cycle and take 0.28 mW in run 22's power table, and the stronger drivers at the tile clock pins (+0.04 mW of clock power between runs 22 and 23). A clock gate on the request copy is the first candidate for a later release. `make handoff` builds release 1.3's set from run 25's layouts: 32 files checked against the manifest, workload power of the block with its tiles 27.87 mW at the typical corner and 22.91 mW at the slow one, 58.6% of it in the clock trees (`runs/excerpts/handoff_run25.txt`). The worst setup and hold paths of both levels are in `runs/excerpts/*_release_1_3_*.txt`, and the 100 worst setup endpoints of the top in `runs/excerpts/lisbon_nse_release_1_3_setup_histogram.txt`.
 
+## Release 1.4
+
+Release 1.4 recovers power in the top's clock tree and registers. The function, the throughput, the APB latency, the ID (0x4E530104), the pins, the outline and the trunk are release 1.3's. It changes the following.
+
+- Both sign-off configurations read power on the solve window, the 16 steps of the workload run (173,314.09 to 188,986.39 ns, 2,195 `clk` cycles). The whole run, which is mostly APB traffic with the solver waiting, is read as a second figure. `make power-window` fails unless the window holds exactly those steps, and found the same times on both releases.
+- The top has 42 new clock gates over 614 registers in the register bank (the request copy, the response, the memory window, the step and overrun registers and each table entry), the crossbar, the collector, the sequencer and the feeders, each enabled by its group's exact load condition (specification, section 10.6). Gates whose registers have a reset stay open while that reset is low. `make gate-equiv` proves each changed module equal to release 1.3's with the gates taken as load enables, and fails as it must when `drop` is moved behind the memory window's gate. The share of the top's `clk` registers behind gates rose from 78.8% to 93.6%.
+- The register tree's buffers are sized to their loads from `sg13g2_buf_2` up, the tree builder's `sg13g2_buf_16` strings ahead of the free registers are replaced by one string of `sg13g2_buf_2` at the root of the free tree, and the strings between gated branches are rebuilt in `sg13g2_buf_2` (specification, section 10.4). The trunk and the `sg13g2_buf_8` at each tile pin are unchanged.
+- `make power-breakdown` splits sign-off's power by part and fails when the parts miss sign-off's figure by more than 1%, and `make idle-power` gives the idle point, the project's own figure from a simulation of the signed-off netlists with `RUN` clear and no traffic.
+
+The breakdown's main rows on the solve window are given below (typical corner, mW; `runs/excerpts/power_breakdown_release_1_*`).
+
+| Part | Release 1.3 (run 25) | Release 1.4 (run 29) |
+|---|---|---|
+| Top clock tree | 15.51 | 8.59 |
+| Top registers, clock pins | 7.45 | 4.03 |
+| Top registers, other | 3.80 | 3.78 |
+| Top combinational and hold | 2.26 | 2.29 |
+| SRAMs | 18.57 | 18.57 |
+| Six tiles | 50.13 | 50.13 |
+| Workload power | 97.72 | 87.39 |
+
+The aims of the release are given below, read at sign-off with release 1.3's extraction, uncertainty and OCV.
+
+| Figure | Release 1.3 (run 25) | Release 1.4 (run 29) | Aim | Met |
+|---|---|---|---|---|
+| Workload power, typical, solve window | 97.72 mW | 87.39 mW (-10.6%) | at least 10% below | yes |
+| Top clock tree power, typical, solve window | 15.50 mW | 8.59 mW (-44.6%) | at least 20% below | yes |
+| Workload power, typical, whole run | 27.92 mW | 18.92 mW | below release 1.3 | yes |
+| Clock power, typical, whole run | 12.39 mW | 6.68 mW | below release 1.3 | yes |
+| Top `clk` registers behind clock gates | 78.8% (3,261 of 4,138) | 93.6% (3,875 of 4,140) | at least 85% | yes |
+| Idle power, typical (own figure) | 21.79 mW | 12.22 mW | measured for both | yes |
+| Setup slack, `func`, slow, top | +0.252 ns | +0.180 ns | at least +0.15 ns | yes |
+| Setup slack, `func`, slow, tile | +0.194 ns | +0.194 ns | at least +0.15 ns | yes |
+| Hold slack, fast, `func` and `shift`, top | +0.063, +0.070 ns | +0.070, +0.070 ns | at least +0.05 ns | yes |
+| Hold slack, fast, tile | +0.078 ns | +0.078 ns | at least +0.05 ns | yes |
+| Skew of `clk` across the hierarchy, slow | 0.439 ns | 0.450 ns | at most 0.5 ns | yes |
+| Clock slew, top | 85 ps | 109 ps | at most 150 ps | yes |
+| Data transition | at most 1.0 ns | at most 1.0 ns | at most 1.0 ns | yes |
+| Step cycles, MACs per cycle | 118, 24 | 118, 24 | unchanged | yes |
+| APB access | release 1.3's | unchanged, the bench's APB runs pass | unchanged | yes |
+| IR drop (top and tile on the window), DRC, antennas, log limits | 0.172% + 0.097% | 0.182% + 0.097%, no DRC or antenna fault, no log at a limit | as release 1.3 | yes |
+
+The tiles are unchanged, so more than half of the window's power (50.13 mW) lies outside what this release changes. The release 1.3 figures on the window come from run 25's layout read again with the window (run record 26, section 2). The whole-run figures of release 1.4 were read the same way, from run 29's layout with the window left out of a scratch copy of the configurations.
+
 ## Verification
 
-The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not from the RTL, and checks every result word and the history contents against the reference model's cases. Its twelve runs take 6.5 s together and pass at both levels, on the RTL and on the netlists, and the tile is tested where it stands in the top. The sign-off command's coverage and mutant bars are met at both levels. The project's own checks are `scripts/xcheck` (four-state Icarus run, no control output unknown after reset), `scripts/scan_shift` (shift through every chain of the netlists), `scripts/gated_share.py`, `scripts/flat_timing.tcl` (stall and broadcast paths across the hierarchy, the skew across it, and every signal driver annotated), `scripts/check_floorplan.tcl`, `scripts/ir_sum.py`, `scripts/log_warnings.py` (warnings of every stage log by message ID, failing on a message that reaches its print limit) and the comparison of the own history SRAM model with the kit's (`tests/sram_compare`). Each was seen to fail once on a deliberately broken input. `.ci/run` passed its 10 steps with an empty `HOME` in a clean clone of commit 5fca7b5 (11 min 18 s), the commit that records release 1.3.
+The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not from the RTL, and checks every result word and the history contents against the reference model's cases. Its twelve runs take 6.5 s together and pass at both levels, on the RTL and on the netlists, and the tile is tested where it stands in the top. The sign-off command's coverage and mutant bars are met at both levels. The project's own checks are `scripts/xcheck` (four-state Icarus run, no control output unknown after reset), `scripts/scan_shift` (shift through every chain of the netlists), `scripts/gated_share.py`, `scripts/flat_timing.tcl` (stall and broadcast paths across the hierarchy, the skew across it, and every signal driver annotated), `scripts/check_floorplan.tcl`, `scripts/ir_sum.py`, `scripts/log_warnings.py` (warnings of every stage log by message ID, failing on a message that reaches its print limit), the comparison of the own history SRAM model with the kit's (`tests/sram_compare`), the proof of the gated modules against release 1.3 (`scripts/gate_equiv`), the power window check (`scripts/power_window`), the power breakdown (`scripts/power_breakdown`) and the idle point (`scripts/idle_power`). Each was seen to fail once on a deliberately broken input. `make signoff` runs all of them after the sign-off command. `.ci/run` passed its 12 steps with an empty `HOME` in a clean clone of commit e899e08 (16 min 26 s), the commit of release 1.4's RTL.
 
 Weaknesses that are known and not yet answered:
 
-- Release 1.3: the workload power (27.92 mW, clock 12.39 mW in runs 24 and 25) is above release 1.2's (27.76 and 12.09 mW), and no attempt aimed at it was made (section Release 1.3).
+- Release 1.3: the workload power (27.92 mW, clock 12.39 mW in runs 24 and 25) is above release 1.2's (27.76 and 12.09 mW). Release 1.4 answers it (section Release 1.4).
+- The gate proof treats `clk` and `pclk` as one clock, holds `scan_en` low, proves the feeder at one tile index only, and leaves the new `scan_en` port of the APB block out of the top's comparison, since release 1.3 has none. The whole top with only the tiles and SRAMs as black boxes was proven once outside the runner (14.5 minutes), not in CI.
+- The new gates whose registers have a reset stay open while the reset is low. The netlist simulations start every register at a random value with the reset already low, and a closed gate gave those registers no edge to reset on. A flop with an asynchronous reset needs no edge in silicon, so the open gate only serves the simulations.
+- The idle point's tile figure comes from each tile's own activity, while the tile's registers hold values from random SRAM contents, so the six tiles differ slightly in the share of time at 1 but not in toggles.
+- Levers left for a later release, from the breakdown: the tiles' own clock trees (23 `sg13g2_buf_8` delay cells in each tile, about 0.31 mW a tile on the window), the site strings of `sg13g2_buf_2` that delay cells could replace (about 0.26 mW), the `pclk` tree of 17 `sg13g2_buf_16` (0.16 mW), and a gate on each coefficient macro's `A_CLK` while it is not enabled (at most 0.3 mW).
 - Release 1.3: every APB access takes one `clk` cycle longer than in release 1.2, because the register bank takes the request from its own copy.
 - The collision check sits in an own model of the history SRAM rather than in an assertion bound at the wrappers, because the sign-off command refuses a `bind` as a reach of the bench into the design. The model's counts of held accesses are taken at the macro pins and cannot tell a held access from one that became pending an edge later: on release 1.1's RTL they count 4 reads and 19 writes, so the test's check that it counted some holds does not fail release 1.1 by itself (its collision assertion does). The two-cycle read wait of the specification was not produced (the ring clear's first write came about five cycles after a step's last), a hand-written mutant that adds a needless wait to APB writes survives, and gate-level runs of the collision test were not made.
 - Mutants that survive without failing the bars, each unreachable from the ports: the lost resets of the tile's first valid flop and of its reset retiming flop (stale flags only touch the accumulator and result registers, which the next pass overwrites before any readout, also after a reset with the clock stopped), and `~mem_target[3]` stuck at 1 in `coef_req` (a history request then changes only broadcast-stage registers and the pins of disabled coefficient macros). The top's draw also leaves a clock-gate pin inversion in a tile lane, the lost reset of the request synchronizer and `b_men` of a history macro stuck at 1. The mutants of the sticky bit, of `prdata` outside completing cycles and of `u_seq.xbar_idle` are now caught.
@@ -150,14 +198,16 @@ The tools that the project needs are on the machine: OpenROAD-flow-scripts (synt
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the testbench, mutants and coverage at both levels, the comparison of the own history SRAM model with the kit's, the tile flow through placement, the early sign-off runs and the floorplan check |
+| `make ci` | the test command: model tests, the testbench, mutants and coverage at both levels, the comparison of the own history SRAM model with the kit's, the gate proof and its failing case, the tile flow through placement, the early sign-off runs and the floorplan check |
 | `make model` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make tile-place`, `make top-place` | the flow of a level up to placement, stage by stage |
 | `make top-eco`, `make top-hold` | the ECO rounds on the routed top (`flow/lisbon_nse/eco.tcl`) and the hold stage after them (`flow/lisbon_nse/hold.tcl`) |
-| `make top-views`, `make handoff` | the top's LEF and Liberty, and the hand-off set of both levels under `build/handoff` with a manifest (GDS, DEF, LEF with antenna figures, Liberty of three corners, logical and physical netlists, SPEF, resolved SDC, scan description and workload power) |
+| `make top-views`, `make handoff` | the top's LEF and Liberty, and the hand-off set of both levels under `build/handoff` with a manifest (GDS, DEF, LEF with antenna figures, Liberty of three corners, logical and physical netlists, SPEF, resolved SDC, scan description and workload power on the solve window and on the whole run) |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command on both and the project's own checks (`SIGNOFF_ARGS=--record` records the figures); pin the thread count with `FLOW_THREADS`, since runs repeat exactly only at a fixed count |
 | `make sram-compare`, `make sram-compare-negative` | the own two-port history SRAM model against the kit's model on 100,384 random cycles, and the same run on a copy with one read bit flipped, which must fail |
 | `make slack-histogram` | the 100 worst setup endpoints of each signed-off level with a slack histogram, under `build/reports` |
+| `make gate-equiv`, `make gate-equiv-negative` | the proof of each gated module against release 1.3's source (taken from git at commit 0a5f65b), and the same proof with `drop` behind the memory window's gate, which must fail |
+| `make power-window`, `make power-breakdown`, `make idle-power` | the check that the power window holds the 16 steps, the breakdown of the signed-off power by part, and the idle point of the signed-off netlists |
 
 `build/` receives every result. A stage is redone when the content of its inputs changes.
 
