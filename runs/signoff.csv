@@ -1,19 +1,19 @@
 name,figure,value
 lisbon_nse,bench_macs_per_cycle,24
 lisbon_nse,bench_step_cycles,118
-lisbon_nse,cell_area_um2,488016
+lisbon_nse,cell_area_um2,459364
 lisbon_nse,core_area_um2,3.92675e+06
 lisbon_nse,die_area_um2,3.95779e+06
-lisbon_nse,excepted_endpoints,2478
+lisbon_nse,excepted_endpoints,2566
 lisbon_nse,exceptions,20
-lisbon_nse,hold_slack_ns,0.063243
+lisbon_nse,hold_slack_ns,0.070304
 lisbon_nse,max_delays_ns,67.14
 lisbon_nse,period_ns,7.14
-lisbon_nse,power_mw,27.9226
-lisbon_nse,setup_slack_ns,0.252316
-lisbon_nse,synth_cells,15718
-lisbon_nse,timed_endpoints,21388
-lisbon_nse,wire_length_um,2.57499e+06
+lisbon_nse,power_mw,87.3945
+lisbon_nse,setup_slack_ns,0.180446
+lisbon_nse,synth_cells,14600
+lisbon_nse,timed_endpoints,21488
+lisbon_nse,wire_length_um,2.49902e+06
 nse_tile,bench_macs_per_cycle,24
 nse_tile,bench_step_cycles,118
 nse_tile,cell_area_um2,164363
@@ -24,7 +24,7 @@ nse_tile,exceptions,8
 nse_tile,hold_slack_ns,0.078203
 nse_tile,max_delays_ns,23.57
 nse_tile,period_ns,7.14
-nse_tile,power_mw,1.08802
+nse_tile,power_mw,8.3556
 nse_tile,setup_slack_ns,0.193585
 nse_tile,synth_cells,11438
 nse_tile,timed_endpoints,3521

@@ -139,7 +139,7 @@ Release 1.4 recovers power in the top's clock tree and registers. The function, 
 
 The breakdown's main rows on the solve window are given below (typical corner, mW; `runs/excerpts/power_breakdown_release_1_*`).
 
-| Part | Release 1.3 (run 25) | Release 1.4 (run 29) |
+| Part | Release 1.3 (run 25) | Release 1.4 (run 27) |
 |---|---|---|
 | Top clock tree | 15.51 | 8.59 |
 | Top registers, clock pins | 7.45 | 4.03 |
@@ -151,7 +151,7 @@ The breakdown's main rows on the solve window are given below (typical corner, m
 
 The aims of the release are given below, read at sign-off with release 1.3's extraction, uncertainty and OCV.
 
-| Figure | Release 1.3 (run 25) | Release 1.4 (run 29) | Aim | Met |
+| Figure | Release 1.3 (run 25) | Release 1.4 (run 27) | Aim | Met |
 |---|---|---|---|---|
 | Workload power, typical, solve window | 97.72 mW | 87.39 mW (-10.6%) | at least 10% below | yes |
 | Top clock tree power, typical, solve window | 15.50 mW | 8.59 mW (-44.6%) | at least 20% below | yes |
@@ -170,7 +170,7 @@ The aims of the release are given below, read at sign-off with release 1.3's ext
 | APB access | release 1.3's | unchanged, the bench's APB runs pass | unchanged | yes |
 | IR drop (top and tile on the window), DRC, antennas, log limits | 0.172% + 0.097% | 0.182% + 0.097%, no DRC or antenna fault, no log at a limit | as release 1.3 | yes |
 
-The tiles are unchanged, so more than half of the window's power (50.13 mW) lies outside what this release changes. The release 1.3 figures on the window come from run 25's layout read again with the window (run record 26, section 2). The whole-run figures of release 1.4 were read the same way, from run 29's layout with the window left out of a scratch copy of the configurations.
+The tiles are unchanged, so more than half of the window's power (50.13 mW) lies outside what this release changes. The release 1.3 figures on the window come from run 25's layout read again with the window (run record 26, section 2). The whole-run figures of release 1.4 were read the same way, from run 27's layout with the window left out of a scratch copy of the configurations.
 
 ## Verification
 
