@@ -148,12 +148,12 @@ File                          Contents
 
 The kit characterizes the SRAM macros at its fast corner at 1.32 V and -55 C, and the block's fast views use those models with the standard cells at 1.32 V and -40 C. Instance names of the top hold slashes, so its SPEF states a bar (``|``) as the hierarchy divider, and a reader must use the divider that the file states. The constraint files in constraints/ source the sign-off command's helper procedures, while the resolved files of the hand-off set read on their own.
 
-9. Open items and known limits of release 1.3
+9. Open items and known limits of release 1.4
 =============================================
 
-Release 1.3 is signed off on the layouts of run 25 (section 10). Its known limits are listed below.
+Release 1.4 is built on the layouts named in section 10. Its known limits are listed below.
 
-- The top's workload power by the sign-off command is 0.16 mW above release 1.2's, and its clock part 0.30 mW above. The register bank's request copy adds 56 flops that are clocked every cycle.
+- The six tiles are unchanged and take 50.13 mW of the 87.39 mW on the solve window, so the tiles' own clock trees are the largest part that this release leaves as it was.
 - Every APB access takes one ``clk`` cycle longer than in release 1.2 (interface specification, section 5), which adds at most one ``pclk`` wait state.
 - The seven bits ``src_data[30:24]`` are unused and drive nothing inside the block.
 - The SRAMs have no BIST access, and the block has no memory test.

@@ -8,6 +8,8 @@ The picture shows the routed top of run 25, release 1.3's second build from an e
 
 ## Status
 
+Release 1.4, which recovers power in the top's clock tree and registers, is built but not yet signed off. Its development build (run 27) passed every check of the sign-off command at both levels but the comparison of the committed top views with the rebuilt ones, and every own check. Its views were committed, but a clean build (run 28) showed that the clock tree stage did not repeat, which commit 62d246c fixed. Run 29 builds commit 62d246c from an empty build folder, and release 1.4 is signed off only once a build of the commit with its own views gives SIGNOFF PASS at both levels. The figures of release 1.4 in this file are run 27's (section Release 1.4). Until then release 1.3 below is the signed-off release.
+
 Release 1.3 is signed off. It has revision 1's function (the history port interlock and the ID revision field, ID 0x4E530104) in `rtl/` and `tb/`, a `clk` copy of the APB request and its address decode in the register bank, a 1.0 ns transition limit in every SDC, and the flow fixes of the run records. Run 24 built it by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 286c3b2 with an empty build folder (1 h 40 min), and its top views were committed. Run 25 ran the same command on commit 0a5f65b, again from an empty build folder (1 h 34 min), and gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed` on the committed views, with every own check passing. `signoff run --release` then passed at both levels on run 25's build folder with the pending list empty: `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed` (`runs/excerpts/release_1_3_signoff.txt`). Release 1.3 is built from commit 0a5f65b (tag `v1.3`), the commit of run 25 and of both release runs; the commits after it change documents and records only. The figures of release 1.3 in this file come from runs 24 and 25 (`runs/run24_release_1_3_builds.rst`), whose layouts are the same. The workload power misses its release aim.
 
 Release 1.2 is signed off and is built from commit 0064d1a (tag `v1.2`): release 1.1's top with the revision 1 change made as patches and as a scripted stage on release 1.1's signed-off top (runs 18 and 19). Release 1.1 (run 17) is signed off at both levels and is built from commit 38b09c5 (tag `v1.1`). Release 1.0 (run 11) is built from commit 0778427 (tag `v1.0`). The tags are set in the release checkouts and are not carried by every clone, so the commits are named here.
