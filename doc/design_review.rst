@@ -173,28 +173,28 @@ The plan of release 1.4 (power recovery) was worked through in the same way, and
 |     | reset ends the next APB request with the old |          | behind the window gate.                      |                            |
 |     | read's data.                                 |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
-| P2  | Sizing the tree by the slew limit alone      | Minor    | The trunk stages and the sg13g2_buf_8 at     | flat timing after the      |
-|     | would let sg13g2_buf_2 drive a tile clock    |          | each tile pin are never resized, and every   | clock tree stage and at    |
-|     | pin, behind which the tile's registers       |          | tile pin gets its sg13g2_buf_8. A change     | sign-off (run 26)          |
+| P2  | Sizing the tree by the slew limit alone      | Minor    | The trunk stages and the sg13g2_buf_8 at     | flat timing at sign-off    |
+|     | would let sg13g2_buf_2 drive a tile clock    |          | each tile pin are never resized, and every   | (run 29)                   |
+|     | pin, behind which the tile's registers       |          | tile pin gets its sg13g2_buf_8. A change     |                            |
 |     | arrive up to 0.09 ns later than its view     |          | near a tile pin is judged by the skew from   |                            |
 |     | states, and the skew across the hierarchy    |          | flat timing.                                 |                            |
 |     | reached 0.507 ns in run 22.                  |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
-| P3  | Gating more registers does not remove the    | Minor    | One string of sg13g2_buf_2 at the root of    | run 26 (predicted and      |
+| P3  | Gating more registers does not remove the    | Minor    | One string of sg13g2_buf_2 at the root of    | run 29 (predicted and      |
 |     | free registers' delay. M stays near the tile |          | the free register tree, with its length      | measured clock power,      |
 |     | pins' arrival plus 1.16 ns, while the free   |          | taken from the measured arrivals, replaces   | skew)                      |
 |     | tree without its string reaches its          |          | the builder's strings of sg13g2_buf_16. Its  |                            |
 |     | registers about 0.5 ns earlier.              |          | saving is predicted as the difference of the |                            |
 |     |                                              |          | cells.                                       |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
-| P4  | The power figure averages mostly APB         | Minor    | Both sign-off configurations take the power  | make power-window, run 26  |
+| P4  | The power figure averages mostly APB         | Minor    | Both sign-off configurations take the power  | make power-window, run 29  |
 |     | traffic. The workload run holds 876 APB      |          | window over the 16 steps, release 1.3 is     | (releases 1.3 and 1.4 on   |
 |     | writes and 512 read-backs around 16 steps,   |          | read again on it, and the whole-run figure   | the window)                |
 |     | so the whole-run figure shows the solver     |          | stays as a second row. A script checks that  |                            |
 |     | waiting, and release 1.3's longer APB access |          | the window holds exactly the 16 steps.       |                            |
 |     | lowered its SRAM and tile figures.           |          |                                              |                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
-| P5  | An idle point cannot come from the bench,    | Minor    | The idle point (clock running, RUN clear, no | make idle-power, run 26    |
+| P5  | An idle point cannot come from the bench,    | Minor    | The idle point (clock running, RUN clear, no | make idle-power, run 29    |
 |     | which is locked and has its twelve runs, of  |          | traffic) is a simulation of the signed-off   | (both releases)            |
 |     | which sign-off reads one workload run.       |          | netlists of its own, read by the breakdown   |                            |
 |     |                                              |          | script and labelled as the project's own     |                            |
@@ -202,7 +202,7 @@ The plan of release 1.4 (power recovery) was worked through in the same way, and
 +-----+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | G1  | Release 1.3's breakdown on the solve window: | Minor    | 42 gates over 614 registers in the register  | make gate-equiv, locked    |
 |     | 877 of the top's 4,138 clk registers are     |          | bank, crossbar, collector, sequencer and     | testbench, top gated share |
-|     | clocked on every edge, whose clock pins take |          | feeders, each enabled by its group's exact   | (run 26)                   |
+|     | clocked on every edge, whose clock pins take |          | feeders, each enabled by its group's exact   | (run 29)                   |
 |     | 5.00 mW and their leaf buffers most of the   |          | load condition. Registers that load on every |                            |
 |     | free tree's 8.1 mW. The APB block's 394      |          | edge and groups under five registers stay    |                            |
 |     | registers alone take 2.34 mW, while its      |          | free, and are listed in the specification.   |                            |

@@ -47,22 +47,22 @@ The block uses every signal layer from Metal1 to Metal5, and its power grid take
 3. Clocks
 =========
 
-``clk`` enters on the south edge at x = 1,990 um and ``pclk`` on the west edge. The insertion delay from each clock pin to the registers of release 1.3 (run 25) is given below, from the Liberty views of both levels, the sign-off command's mean arrival and, for the tiles' clock pins, the repair rounds' last balance report. The chip's clock tree must deliver ``clk`` to the pin so that the block's registers meet the chip's registers on the paths between them, counting these delays. Section 10 gives the change since release 1.2.
+``clk`` enters on the south edge at x = 1,990 um and ``pclk`` on the west edge. The insertion delay from each clock pin to the registers of release 1.4 (run 29) is given below, from the Liberty views of both levels, the sign-off command's mean arrival and, for the tiles' clock pins, the repair rounds' last balance report. The chip's clock tree must deliver ``clk`` to the pin so that the block's registers meet the chip's registers on the paths between them, counting these delays. Section 10 gives the change since release 1.2.
 
 ================================================  ===============  ===============  ===============
 Insertion delay (ns)                              Slow             Typical          Fast
 ================================================  ===============  ===============  ===============
-``clk`` to the top's registers, Liberty view      1.980 to 2.593   1.257 to 1.722   0.859 to 1.235
-``clk`` to the top's registers, mean (sign-off)   2.383            1.561            1.092
+``clk`` to the top's registers, Liberty view      1.967 to 2.517   1.239 to 1.626   0.842 to 1.132
+``clk`` to the top's registers, mean (sign-off)   2.348            1.506            1.024
 ``clk`` pin of a tile to its registers            1.050 to 1.277   0.663 to 0.799   0.453 to 0.538
-``clk`` to the tiles' clock pins                  1.157 to 1.238   n/a              0.516 to 0.591
-``clk`` to the tiles' registers                   2.21 to 2.51     n/a              0.97 to 1.13
-``pclk`` to its registers, Liberty view           0.421 to 0.441   0.273 to 0.290   0.186 to 0.202
+``clk`` to the tiles' clock pins                  1.112 to 1.197   n/a              0.503 to 0.562
+``clk`` to the tiles' registers                   2.16 to 2.47     n/a              0.96 to 1.10
+``pclk`` to its registers, Liberty view           0.431 to 0.437   0.283 to 0.287   0.194 to 0.199
 ================================================  ===============  ===============  ===============
 
-The Liberty views state the insertion from each clock pin as its clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``). They were written each in a session with its corner alone loaded, with no driver on the clock pins and without derates or uncertainty, so the chip applies its own. At the top, a trunk from a root buffer beside the ``clk`` pin reaches a tap beside each tile's pin, and short strings put the middle of each tile's window near the mean of the top's registers. A parent that uses the tile on its own must drive the tile's ``clk`` pin from a strong buffer, because behind a weak one the tile's registers come up to 0.09 ns later than its view states, and must place the pin's arrival so that the tile's window sits on its own registers. Within ``clk`` the registers of the top and the six tiles lie within 0.439 ns of each other at the slow corner and 0.290 ns at the fast one (target 0.7 ns, ``scripts/flat_timing.tcl`` on the sign-off layout, run 25).
+The Liberty views state the insertion from each clock pin as its clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``). They were written each in a session with its corner alone loaded, with no driver on the clock pins and without derates or uncertainty, so the chip applies its own. At the top, a trunk from a root buffer beside the ``clk`` pin reaches a tap beside each tile's pin, and short strings put the middle of each tile's window near the mean of the top's registers. A parent that uses the tile on its own must drive the tile's ``clk`` pin from a strong buffer, because behind a weak one the tile's registers come up to 0.09 ns later than its view states, and must place the pin's arrival so that the tile's window sits on its own registers. Within ``clk`` the registers of the top and the six tiles lie within 0.438 ns of each other at the slow corner and 0.290 ns at the fast one (target 0.7 ns, ``scripts/flat_timing.tcl`` on the sign-off layout, run 29).
 
-``pclk`` is asynchronous to ``clk``. Its registers sit in the APB block, 0.526 ns after the pin at the slow corner on average (run 25). ``step_tick`` is sampled as a ``clk`` signal, so a tick from another domain must be synchronized to ``clk`` before the pin.
+``pclk`` is asynchronous to ``clk``. Its registers sit in the APB block, 0.526 ns after the pin at the slow corner on average (run 29). ``step_tick`` is sampled as a ``clk`` signal, so a tick from another domain must be synchronized to ``clk`` before the pin.
 
 4. Port budgets
 ===============
@@ -80,7 +80,7 @@ Ports                                                           Budget        As
 ``scan_en``, ``test_mode``                                      static        held at 0 in ``func`` and at 1 in ``shift``
 ==============================================================  ============  ====================================================
 
-The block meets these budgets with the skew of its port registers counted (port skew of ``clk`` 0.167 ns at the slow corner, run 25). The budgets are unchanged since release 1.0. The chip must meet its own side of each budget from the same mean clock arrival.
+The block meets these budgets with the skew of its port registers counted (port skew of ``clk`` 0.208 ns at the slow corner, run 29). The budgets are unchanged since release 1.0. The chip must meet its own side of each budget from the same mean clock arrival.
 
 5. Resets
 =========
@@ -101,7 +101,7 @@ VSS     TopMetal2, x = 0.48     13     2.20          y = 16.28 to 923.48,
         to 3,980.64 um                               every 75.6 um
 ======  ======================  =====  ============  =========================
 
-The chip grid connects to these straps from above or at their ends. The static IR drop limit of 3% per rail is shared between the levels, 2.0% for the top and 1.0% for each tile. The measured drop from the TopMetal2 pins to the cells is 0.132% at the top and 0.052% in a tile, 0.184% in all (run 25), fed from every strap, and the chip adds its own drop up to the straps. The workload power at the typical corner is 27.92 mW by the sign-off command (run 25), of which the clock takes 12.39 mW and the SRAMs 8.27 mW, and the hand-off set gives it at the slow corner as well.
+The chip grid connects to these straps from above or at their ends. The static IR drop limit of 3% per rail is shared between the levels, 2.0% for the top and 1.0% for each tile. The measured drop from the TopMetal2 pins to the cells at the solve's current is 0.176% at the top and 0.097% in a tile, 0.273% in all (run 29), fed from every strap, and the chip adds its own drop up to the straps. The workload power at the typical corner by the sign-off command (run 29) is 87.43 mW over the solve window, the 16 steps of the workload run, of which the top's clock tree takes 8.64 mW, the SRAMs 18.57 mW and the six tiles 50.13 mW. Over the whole workload run, which is mostly APB traffic with the solver waiting, it is 18.96 mW. The idle point, with the clock running, ``RUN`` clear and no traffic, is 12.26 mW by the project's own simulation of run 29's netlists. The hand-off set gives both workload figures at the slow corner as well.
 
 7. Scan
 =======
@@ -162,7 +162,7 @@ Release 1.4 is built on the layouts named in section 10. Its known limits are li
 10. Releases
 ============
 
-Each release is identified by the ID register, as listed below. Every release can be rebuilt from its commit. Release 1.3 keeps revision 1's ID, since its function is revision 1's.
+Each release is identified by the ID register, as listed below. Every release can be rebuilt from its commit. Releases 1.3 and 1.4 keep revision 1's ID, since their function is revision 1's.
 
 =======  ==============================  ================  ==========  =================================================
 Release  Layout                          Tag, commit       ID          Change
@@ -171,6 +171,7 @@ Release  Layout                          Tag, commit       ID          Change
 1.1      run 17, planned clock tree      v1.1, 38b09c5     0x4E530004  clock tree, repair and antenna views
 1.2      run 18, revision 1 on run 17    v1.2, 0064d1a     0x4E530104  history port interlock, ID revision field
 1.3      run 25, second build            v1.3, 0a5f65b     0x4E530104  revision 1 in the RTL, request copy, margins
+1.4      run 29, clean build             v1.4, 172f80a     0x4E530104  clock gates, sized clock tree, power window
 =======  ==============================  ================  ==========  =================================================
 
 Release 1.2 changes two rows of the interface specification's section 7 and adds one. An APB history read that meets a port A write of its word now waits and returns the word as written, where its data was not specified, and an APB history write that meets the prefetch's read of its word waits a cycle, where the step could read an undefined operand. Software needs no change, but the longer waits can add up to two ``clk`` cycles to a history read and one to a history write. ID bits 15:8 carry the revision, 1 in release 1.2.
@@ -178,3 +179,5 @@ Release 1.2 changes two rows of the interface specification's section 7 and adds
 The change adds 71 cells in free sites and moves none. The pins, the outline, the clock tree and the port budgets are those of release 1.1. The ``clk`` insertion of the Liberty views rose by up to 5 ps (slow corner 1.969 to 2.591 ns, against 1.965 to 2.586 ns), and the workload power of the block with its tiles by 0.01 mW (27.70 mW at the typical corner and 22.78 mW at the slow one, 58.1% of it in the clock trees, from ``make handoff`` on run 18's layout, ``runs/excerpts/handoff_run18.txt``). ``make handoff`` builds release 1.2's set: the tile's files as released and the top's from the change's layout, 32 files checked against the manifest.
 
 Release 1.3 builds revision 1's function from RTL, so its layout, clock tree and views are new. Its pins, outline and port budgets are release 1.2's. The ``clk`` insertion of the top's Liberty views at the slow corner is 1.980 to 2.593 ns, against 1.969 to 2.591 ns in release 1.2, the mean arrival at the top's registers is 2.383 ns, against 2.320 ns in release 1.1, and the port skew of ``clk`` fell from 0.216 to 0.167 ns. Every APB access takes one ``clk`` cycle longer, since the register bank takes each request from a ``clk`` copy. The workload power of the block with its tiles is 27.87 mW at the typical corner and 22.91 mW at the slow one, 58.6% of it in the clock trees, against 27.70 mW, 22.78 mW and 58.1% in release 1.2 (``make handoff`` on run 25's layouts, 32 files checked against the manifest, ``runs/excerpts/handoff_run25.txt``). The top's clock trees take 12.39 mW against 12.09 mW, and the six tiles 6.55 mW against 6.82 mW.
+
+Release 1.4 recovers power with the function, the pins, the outline, the trunk and the port budgets of release 1.3. The top has 42 new clock gates over 614 registers, so 93.6% of its ``clk`` registers stand behind gates, against 78.8%, and its register tree is sized to its loads with one string of small buffers at the root of the free tree (specification, sections 10.4 and 10.6). Sign-off now reads power on the solve window. The ``clk`` insertion of the top's Liberty views at the slow corner is 1.967 to 2.517 ns, against 1.980 to 2.593 ns, the mean arrival at the top's registers is 2.348 ns, against 2.383 ns, and the tiles' clock pins are reached at 1.112 to 1.197 ns, against 1.157 to 1.238 ns. The port skew of ``clk`` rose from 0.167 to 0.208 ns, within the budgets, which are unchanged. The workload power on the solve window fell from 97.72 to 87.43 mW and the top's clock tree from 15.50 to 8.64 mW, and over the whole run from 27.92 to 18.96 mW with the clock from 12.39 to 6.73 mW. The idle point fell from 21.79 to 12.26 mW (own figure). ``make handoff`` builds release 1.4's set from run 29's layouts, 34 files checked against the manifest, since each level now has ``NAME_power_run.rpt`` beside ``NAME_power.rpt``. The workload power of the block with its tiles by the hand-off set is 86.59 mW at the typical corner and 72.23 mW at the slow one on the solve window, and 18.91 mW and 15.81 mW over the whole run (``runs/excerpts/handoff_run29.txt``).

@@ -153,3 +153,83 @@ The global route stage read +0.06 ns of setup with a register spread of 0.836 ns
 ======================================
 
 Run 28 started the same command in a clean clone of the commit with run 27's views. Its placement was byte-equal to run 27's, but its clock tree stage sized one buffer differently (``1045 clock buffers sized for 0.06 ns of slew, 47 still over it`` in run 27, 48 in run 28), and its global route read +0.07 ns against +0.06 ns, so its views could not have matched. The sizing took its buffers in the order of their database handles, whose text follows memory addresses, and the order of the swaps decides the order of pins on each net and so the wires that the estimate builds. The buffers are now taken in the order of their names. Two clock tree stages run side by side on run 27's placement then gave byte-equal databases and logs. Run 28 was stopped.
+
+8. Run 29: release 1.4
+======================
+
+Run 29 ran ``FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 62d246c with an empty build folder. Its clock tree stage gave a database byte-equal to those of the two side-by-side stage runs on the same placement, so the stage now repeats. It reached the top's views in 1 h 30 min and failed at once on them, since the committed views were run 27's. The run was stopped there, run 29's views were committed (5784152), the clone was moved to that commit, and the same command was run again on run 29's folder. Every stage was up to date, so it ran the sign-off command on both levels and then the own checks.
+
+::
+
+    SIGNOFF PASS nse_tile: 28 passed; not applicable: lock, frozen, macros, levels, faults, record
+    SIGNOFF PASS lisbon_nse: 30 passed; not applicable: lock, frozen, faults, record
+
+The lock check is not applicable in a clone outside the project's own folder, and the record check writes the figures instead of comparing them. Both are judged by the release runs. The commits between 62d246c and 5784152 changed documents, records and the views only.
+
+The repair rounds started from -0.008 ns of setup and reached +0.373 ns, with 57 and 12 clock edits in rounds 2 and 3.
+
+::
+
+    round  func_setup  func_hold shift_setup shift_hold  setup_tns   hold_tns   slew    cap  clock_edits
+    in 1       -0.008     -0.073     24.403     -0.012     -0.008     -0.179     18      0            -
+    in 2        0.382      0.009     24.620      0.014      0.000      0.000      0      0           57
+    in 3        0.383      0.051     24.618      0.051      0.000      0.000      9      1           12
+    in 4        0.373      0.051     24.619      0.051      0.000      0.000      0      0            1
+
+The stages took the wall times below (seconds, 8 threads, with other runs beside them).
+
+==========  =========  ============
+Stage       Time (s)   Peak memory
+==========  =========  ============
+synthesis   29         0.2 GB
+placement   139        0.4 GB
+clock tree  304        0.5 GB
+global      379        1.0 GB
+route       1,275      4.1 GB
+ECO         2,146      4.2 GB
+hold        417        3.2 GB
+final       42         0.6 GB
+==========  =========  ============
+
+The own checks all passed on run 29's folder. Their figures are given below.
+
+=======================================  ==========================================
+Check                                    Run 29
+=======================================  ==========================================
+Gate proof, wrong-enable case            7 of 7 modules proved, ``drop`` case fails
+Power window                             the 16 steps, 2,195 cycles, on both files
+Power breakdown                          87.426 mW against sign-off's 87.426 mW
+Idle point (own figure)                  12.259 mW (top 8.416 mW, each tile 0.641)
+Top ``clk`` registers behind gates       93.6% (3,875 of 4,140, behind 126 gates)
+Tile flops behind gates                  99.9% (851 of 852)
+Skew within ``clk``, flat timing         0.438 ns slow, 0.290 ns fast
+IR drop, both levels                     0.273%
+Scan shift                               2 tile chains, 16 top chains
+Stage logs                               46 logs, none at a message limit
+=======================================  ==========================================
+
+9. Release runs and hand-off
+============================
+
+``signoff run --release`` ran on run 29's folder in a checkout of commit 172f80a, which holds run 29's views and recorded figures, each level with its own output folder. Both passed with the pending list empty (``runs/excerpts/release_1_4_signoff.txt``).
+
+::
+
+    SIGNOFF PASS nse_tile: 30 passed; not applicable: frozen, macros, levels, faults
+    SIGNOFF PASS lisbon_nse: 32 passed; not applicable: frozen, faults
+
+``make handoff`` built release 1.4's set from run 29's layouts: 34 files checked against the manifest, since each level now also has a power report over the whole run. Its own gate-level runs give 86.59 mW at the typical corner and 72.23 mW at the slow one on the solve window (sign-off: 87.43 mW), and 18.91 mW and 15.81 mW over the whole run (sign-off: 18.96 mW). The window's activity is the difference of two traces that end at the window's edges, since Verilator's SAIF writer counts from time 0 whenever it is opened. The hand-off's activity build takes about 30 minutes, most of it the compiler on the bench's one large function.
+
+Release 1.3 read on the window and release 1.4 are compared below (typical corner, mW).
+
+==============================  ============  ============  ========
+Figure                          Release 1.3   Release 1.4   Change
+==============================  ============  ============  ========
+Workload power, window          97.72         87.43         -10.5%
+Top clock tree, window          15.50         8.64          -44.3%
+Workload power, whole run       27.92         18.96         -32.1%
+Clock power, whole run          12.39         6.73          -45.7%
+Idle point (own figure)         21.79         12.26         -43.8%
+==============================  ============  ============  ========
+
+Against the predictions of section 4, the top's clock tree fell by 6.86 mW and the registers' clock pins by 3.43 mW on the window, 10.3 mW in all against the 9.8 mW that the aim needs. The tiles and SRAMs did not change. Not run: a second build of the commit with the views from an empty folder, for lack of time in the session.

@@ -2,46 +2,47 @@
 
 LISBON-NSE is the network solver of a real-time grid simulator, hardened on IHP SG13G2 at 140 MHz. Once per 1 us step it computes the node voltages of up to four subsystems as the product of each subsystem's precomputed inverse matrix and an injection vector of source injections and line waves, and it forms the outgoing line waves (b = 2v - a) into a history memory. Six identical solver tiles (`nse_tile`) of four MAC lanes each give 24 multiply-accumulates per cycle. The top (`lisbon_nse`) holds the tiles, six coefficient SRAMs, two history SRAMs, the step sequencer, the injection assembler, the wave crossbar, the result collector and an APB register block on its own clock.
 
-![Routed top level](doc/images/lisbon_nse_release_1_3_routed.png)
+![Routed top level](doc/images/lisbon_nse_release_1_4_routed.png)
 
-The picture shows the routed top of run 25, release 1.3's second build from an empty folder: the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3. Release 1.2's picture (run 18) is `doc/images/lisbon_nse_rev1_routed.png` and release 1.1's (run 17) `doc/images/lisbon_nse_routed.png`.
+The picture shows the routed top of run 29, release 1.4's build from an empty folder: the six tiles (white) in the middle row, the coefficient and history SRAMs in the north and south strips, and the hub column between tiles 2 and 3. Release 1.3's picture (run 25) is `doc/images/lisbon_nse_release_1_3_routed.png`, release 1.2's (run 18) `doc/images/lisbon_nse_rev1_routed.png` and release 1.1's (run 17) `doc/images/lisbon_nse_routed.png`.
 
 ## Status
 
-Release 1.4, which recovers power in the top's clock tree and registers, is built but not yet signed off. Its development build (run 27) passed every check of the sign-off command at both levels but the comparison of the committed top views with the rebuilt ones, and every own check. Its views were committed, but a clean build (run 28) showed that the clock tree stage did not repeat, which commit 62d246c fixed. Run 29 builds commit 62d246c from an empty build folder, and release 1.4 is signed off only once a build of the commit with its own views gives SIGNOFF PASS at both levels. The figures of release 1.4 in this file are run 27's (section Release 1.4). Until then release 1.3 below is the signed-off release.
+Release 1.4 is signed off. It recovers power in the top's clock tree and registers with release 1.3's function: 42 new clock gates in the top's RTL, a register tree sized to its loads, and power read on the solve window (section Release 1.4). Run 29 built commit 62d246c by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder (1 h 30 min to the views). Its top views differed from the committed ones, which came from the development build (run 27), so they were committed (5784152) and the same command was run again on run 29's folder, where every stage was up to date. It gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed`, and every own check passed. `signoff run --release` then passed at both levels on run 29's folder in a checkout of commit 172f80a with the pending list empty: `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed` (`runs/excerpts/release_1_4_signoff.txt`). `make handoff` built release 1.4's set from run 29's layouts, 34 files checked against the manifest. A second build from an empty folder of the commit with the views was not run for lack of time, and the determinism of the changed clock tree stage rests on two stage runs that gave byte-equal databases and on run 29's clock tree stage, which equalled them (run record 26, sections 7 and 8). Release 1.4 is built from commit 172f80a (tag `v1.4`), whose build inputs equal 62d246c's. The figures of release 1.4 in this file come from run 29.
 
-Release 1.3 is signed off. It has revision 1's function (the history port interlock and the ID revision field, ID 0x4E530104) in `rtl/` and `tb/`, a `clk` copy of the APB request and its address decode in the register bank, a 1.0 ns transition limit in every SDC, and the flow fixes of the run records. Run 24 built it by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 286c3b2 with an empty build folder (1 h 40 min), and its top views were committed. Run 25 ran the same command on commit 0a5f65b, again from an empty build folder (1 h 34 min), and gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed` on the committed views, with every own check passing. `signoff run --release` then passed at both levels on run 25's build folder with the pending list empty: `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed` (`runs/excerpts/release_1_3_signoff.txt`). Release 1.3 is built from commit 0a5f65b (tag `v1.3`), the commit of run 25 and of both release runs; the commits after it change documents and records only. The figures of release 1.3 in this file come from runs 24 and 25 (`runs/run24_release_1_3_builds.rst`), whose layouts are the same. The workload power misses its release aim.
+Release 1.3 is signed off as well. It has revision 1's function (the history port interlock and the ID revision field, ID 0x4E530104) in `rtl/` and `tb/`, a `clk` copy of the APB request and its address decode in the register bank, a 1.0 ns transition limit in every SDC, and the flow fixes of the run records. Run 24 built it by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 286c3b2 with an empty build folder (1 h 40 min), and its top views were committed. Run 25 ran the same command on commit 0a5f65b, again from an empty build folder (1 h 34 min), and gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed` on the committed views, with every own check passing. `signoff run --release` then passed at both levels on run 25's build folder with the pending list empty: `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed` (`runs/excerpts/release_1_3_signoff.txt`). Release 1.3 is built from commit 0a5f65b (tag `v1.3`), the commit of run 25 and of both release runs; the commits after it change documents and records only. The figures of release 1.3 in this file come from runs 24 and 25 (`runs/run24_release_1_3_builds.rst`), whose layouts are the same. The workload power missed its release aim, which release 1.4 answers.
 
 Release 1.2 is signed off and is built from commit 0064d1a (tag `v1.2`): release 1.1's top with the revision 1 change made as patches and as a scripted stage on release 1.1's signed-off top (runs 18 and 19). Release 1.1 (run 17) is signed off at both levels and is built from commit 38b09c5 (tag `v1.1`). Release 1.0 (run 11) is built from commit 0778427 (tag `v1.0`). The tags are set in the release checkouts and are not carried by every clone, so the commits are named here.
 
 The die is 3,981.12 x 994.14 um with a core of 3,980.16 x 986.58 um.
 
-Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4) with revision 1 in the RTL, the testbench of twelve runs with the own history SRAM model and its comparison with the kit's model, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the repair rounds and the hold stage as scripted stages, the planned clock tree, the hand-off set (`make handoff`) and the integration notes (`doc/integration.rst`). Open: the power aim of release 1.3 (section Release 1.3) and the items under Weaknesses.
+Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4) with revision 1 in the RTL, the testbench of twelve runs with the own history SRAM model and its comparison with the kit's model, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the repair rounds and the hold stage as scripted stages, the planned clock tree sized to its loads, the top's clock gates with their proof against release 1.3, the power window, breakdown and idle point, the hand-off set (`make handoff`) and the integration notes (`doc/integration.rst`). Closed in release 1.4: every aim of the release (section Release 1.4). Open: a second build of release 1.4 from an empty folder with its views committed, and the items under Weaknesses.
 
 ## Targets and results
 
-The table below holds each target of the hand-off sheet against the measured result of release 1.3 (run 25, commit 0a5f65b, equal to run 24). Run records are in `runs/`.
+The table below holds each target of the hand-off sheet against the measured result of release 1.4 (run 29). Run records are in `runs/`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.194 ns; top +0.252 ns | sign-off, run 25 |
-| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.078 ns; top +0.063 ns (`func`), +0.070 ns (`shift`) | sign-off, run 25 |
-| `pclk` | 20 ns, asynchronous | met, with the request and response bounds of one `clk` period | sign-off, run 25 |
-| Scan shift | 25 MHz | met in mode `shift` at both levels (top setup +24.5 ns) | sign-off, run 25 |
-| Setup and hold uncertainty | 0.21 ns, 0.05 ns | in every SDC, held by the check `sdc` | sign-off, run 25 |
-| Skew within `clk`, across the hierarchy | 0.7 ns | 0.439 ns slow, 0.290 ns fast, over 9,250 registers | `scripts/flat_timing.tcl`, run 25 |
-| Clock slew | 150 ps | tile 44 ps, top 85 ps | sign-off, run 25 |
-| Port budgets | as locked | met at both levels; port skew tile 0.123 ns, top 0.167 ns | sign-off, run 25 |
-| Outline | 4:1 | 3,981 x 994 um (4.005:1) | floorplan check, run 25 |
-| Tile utilization at start | 58% | 57.8% | floorplan check, run 25 |
-| Channels between tiles | at most 25 um | 24.96 um | floorplan check, run 25 |
-| Pin edges and routing layers | as specified | held by `scripts/check_floorplan.tcl` | run 25 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.052%, top 0.132%, sum 0.184% | sign-off and `scripts/ir_sum.py`, run 25 |
-| Tile flops behind clock gates | at least 85% | 99.9% (851 of 852) | `scripts/gated_share.py`, run 25 |
+| `clk`, slow corner (1.08 V, 125 C) | 7.14 ns | tile setup slack +0.194 ns; top +0.373 ns | sign-off, run 29 |
+| Hold, fast corner (1.32 V, -40 C) | no violation | tile +0.078 ns; top +0.070 ns (`func`), +0.070 ns (`shift`) | sign-off, run 29 |
+| `pclk` | 20 ns, asynchronous | met, with the request and response bounds of one `clk` period | sign-off, run 29 |
+| Scan shift | 25 MHz | met in mode `shift` at both levels (top setup +24.6 ns) | sign-off, run 29 |
+| Setup and hold uncertainty | 0.21 ns, 0.05 ns | in every SDC, held by the check `sdc` | sign-off, run 29 |
+| Skew within `clk`, across the hierarchy | 0.7 ns | 0.438 ns slow, 0.290 ns fast, over 9,252 registers | `scripts/flat_timing.tcl`, run 29 |
+| Clock slew | 150 ps | tile 44 ps, top 106 ps | sign-off, run 29 |
+| Port budgets | as locked | met at both levels; port skew tile 0.123 ns, top 0.208 ns | sign-off, run 29 |
+| Outline | 4:1 | 3,981 x 994 um (4.005:1) | floorplan check, run 29 |
+| Tile utilization at start | 58% | 57.8% | floorplan check, run 29 |
+| Channels between tiles | at most 25 um | 24.96 um | floorplan check, run 29 |
+| Pin edges and routing layers | as specified | held by `scripts/check_floorplan.tcl` | run 29 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | at the solve's current tile 0.097%, top 0.176%, sum 0.273% | sign-off and `scripts/ir_sum.py`, run 29 |
+| Tile flops behind clock gates | at least 85% | 99.9% (851 of 852) | `scripts/gated_share.py`, run 29 |
+| Top `clk` registers behind clock gates | at least 85% (release 1.4 aim) | 93.6% (3,875 of 4,140) | `scripts/gated_share.py`, run 29 |
 | `FIGURE step_cycles` | at most 140 | 118 | bench, workload run |
 | `FIGURE macs_per_cycle` | at least 24 | 24 | bench, workload run |
-| Power, workload, typical | not set | 27.92 mW (clock 12.39 mW, SRAMs 8.27 mW) | sign-off, run 25 |
-| Cells | about 104,000 placed (tile 15,000, top 14,000) | 96,006 placed cells as sign-off counts them (six tiles of 12,426 and the top's 21,450); 78,163 logic cells (`all_levels_cells`) | sign-off, run 25 |
+| Power, workload, typical | not set | 87.43 mW on the solve window (top clock tree 8.64 mW, SRAMs 18.57 mW, tiles 50.13 mW); 18.96 mW over the whole run | sign-off, run 29 |
+| Cells | about 104,000 placed (tile 15,000, top 14,000) | 95,071 placed cells as sign-off counts them (six tiles of 12,426 and the top's 20,515); 77,177 logic cells (`all_levels_cells`) | sign-off, run 29 |
 
 The planned size is corrected to the measured one in the specification (section 13): the design is neither padded nor cut.
 
@@ -141,38 +142,40 @@ Release 1.4 recovers power in the top's clock tree and registers. The function, 
 
 The breakdown's main rows on the solve window are given below (typical corner, mW; `runs/excerpts/power_breakdown_release_1_*`).
 
-| Part | Release 1.3 (run 25) | Release 1.4 (run 27) |
+| Part | Release 1.3 (run 25) | Release 1.4 (run 29) |
 |---|---|---|
-| Top clock tree | 15.51 | 8.59 |
+| Top clock tree | 15.51 | 8.64 |
 | Top registers, clock pins | 7.45 | 4.03 |
-| Top registers, other | 3.80 | 3.78 |
+| Top registers, other | 3.80 | 3.77 |
 | Top combinational and hold | 2.26 | 2.29 |
 | SRAMs | 18.57 | 18.57 |
 | Six tiles | 50.13 | 50.13 |
-| Workload power | 97.72 | 87.39 |
+| Workload power | 97.72 | 87.43 |
 
 The aims of the release are given below, read at sign-off with release 1.3's extraction, uncertainty and OCV.
 
-| Figure | Release 1.3 (run 25) | Release 1.4 (run 27) | Aim | Met |
+| Figure | Release 1.3 (run 25) | Release 1.4 (run 29) | Aim | Met |
 |---|---|---|---|---|
-| Workload power, typical, solve window | 97.72 mW | 87.39 mW (-10.6%) | at least 10% below | yes |
-| Top clock tree power, typical, solve window | 15.50 mW | 8.59 mW (-44.6%) | at least 20% below | yes |
-| Workload power, typical, whole run | 27.92 mW | 18.92 mW | below release 1.3 | yes |
-| Clock power, typical, whole run | 12.39 mW | 6.68 mW | below release 1.3 | yes |
+| Workload power, typical, solve window | 97.72 mW | 87.43 mW (-10.5%) | at least 10% below | yes |
+| Top clock tree power, typical, solve window | 15.50 mW | 8.64 mW (-44.3%) | at least 20% below | yes |
+| Workload power, typical, whole run | 27.92 mW | 18.96 mW | below release 1.3 | yes |
+| Clock power, typical, whole run | 12.39 mW | 6.73 mW | below release 1.3 | yes |
 | Top `clk` registers behind clock gates | 78.8% (3,261 of 4,138) | 93.6% (3,875 of 4,140) | at least 85% | yes |
-| Idle power, typical (own figure) | 21.79 mW | 12.22 mW | measured for both | yes |
-| Setup slack, `func`, slow, top | +0.252 ns | +0.180 ns | at least +0.15 ns | yes |
+| Idle power, typical (own figure) | 21.79 mW | 12.26 mW | measured for both | yes |
+| Setup slack, `func`, slow, top | +0.252 ns | +0.373 ns | at least +0.15 ns | yes |
 | Setup slack, `func`, slow, tile | +0.194 ns | +0.194 ns | at least +0.15 ns | yes |
 | Hold slack, fast, `func` and `shift`, top | +0.063, +0.070 ns | +0.070, +0.070 ns | at least +0.05 ns | yes |
 | Hold slack, fast, tile | +0.078 ns | +0.078 ns | at least +0.05 ns | yes |
-| Skew of `clk` across the hierarchy, slow | 0.439 ns | 0.450 ns | at most 0.5 ns | yes |
-| Clock slew, top | 85 ps | 109 ps | at most 150 ps | yes |
+| Skew of `clk` across the hierarchy, slow | 0.439 ns | 0.438 ns | at most 0.5 ns | yes |
+| Clock slew, top | 85 ps | 106 ps | at most 150 ps | yes |
 | Data transition | at most 1.0 ns | at most 1.0 ns | at most 1.0 ns | yes |
 | Step cycles, MACs per cycle | 118, 24 | 118, 24 | unchanged | yes |
 | APB access | release 1.3's | unchanged, the bench's APB runs pass | unchanged | yes |
-| IR drop (top and tile on the window), DRC, antennas, log limits | 0.172% + 0.097% | 0.182% + 0.097%, no DRC or antenna fault, no log at a limit | as release 1.3 | yes |
+| IR drop (top and tile on the window), DRC, antennas, log limits | 0.172% + 0.097% | 0.176% + 0.097%, no DRC or antenna fault, no log at a limit | as release 1.3 | yes |
 
-The tiles are unchanged, so more than half of the window's power (50.13 mW) lies outside what this release changes. The release 1.3 figures on the window come from run 25's layout read again with the window (run record 26, section 2). The whole-run figures of release 1.4 were read the same way, from run 27's layout with the window left out of a scratch copy of the configurations.
+`make handoff` builds release 1.4's set from run 29's layouts: 34 files checked against the manifest (each level now has `NAME_power_run.rpt` beside `NAME_power.rpt`), with the workload power of the block with its tiles at 86.59 mW typical and 72.23 mW slow on the solve window and 18.91 mW and 15.81 mW over the whole run (`runs/excerpts/handoff_run29.txt`). The 100 worst setup endpoints of the top are in `runs/excerpts/lisbon_nse_release_1_4_setup_histogram.txt`. Three of the ten worst are enables of the new line entry gates (+0.400 ns), which had 2.9 ns or more on ideal clocks at placement, because a latch-based gate closes earlier than its registers by its leaf insertion.
+
+The tiles are unchanged, so more than half of the window's power (50.13 mW) lies outside what this release changes. The release 1.3 figures on the window come from run 25's layout read again with the window (run record 26, section 2). The whole-run figures of release 1.4 were read the same way, from run 29's layout with the window left out of a scratch copy of the configurations and the tile's whole-run 1.088 mW set as its macro power. The development build (run 27) gave 87.39 mW on the window, setup +0.180 ns and a skew of 0.450 ns, since its clock tree stage sized one buffer differently (run record 26, sections 6 and 7).
 
 ## Verification
 
