@@ -8,7 +8,7 @@ The picture shows the routed top of run 29, release 1.4's build from an empty fo
 
 ## Status
 
-Release 1.4 is signed off. It recovers power in the top's clock tree and registers with release 1.3's function: 42 new clock gates in the top's RTL, a register tree sized to its loads, and power read on the solve window (section Release 1.4). Run 29 built commit 62d246c by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder (1 h 30 min to the views). Its top views differed from the committed ones, which came from the development build (run 27), so they were committed (5784152) and the same command was run again on run 29's folder, where every stage was up to date. It gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed`, and every own check passed. `signoff run --release` then passed at both levels on run 29's folder in a checkout of commit 172f80a with the pending list empty: `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed` (`runs/excerpts/release_1_4_signoff.txt`). `make handoff` built release 1.4's set from run 29's layouts, 34 files checked against the manifest. A second build from an empty folder of the commit with the views was not run for lack of time, and the determinism of the changed clock tree stage rests on two stage runs that gave byte-equal databases and on run 29's clock tree stage, which equalled them (run record 26, sections 7 and 8). Release 1.4 is built from commit 172f80a (tag `v1.4`), whose build inputs equal 62d246c's. The figures of release 1.4 in this file come from run 29.
+Release 1.4 is signed off. It recovers power in the top's clock tree and registers with release 1.3's function: 42 new clock gates in the top's RTL, a register tree sized to its loads, and power read on the solve window (section Release 1.4). Run 29 built commit 62d246c by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder (1 h 30 min to the views). Its top views differed from the committed ones, which came from the development build (run 27), so they were committed (5784152) and the same command was run again on run 29's folder, where every stage was up to date. It gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed`, and every own check passed. `signoff run --release` then passed at both levels on run 29's folder in a checkout of commit 172f80a with the pending list empty: `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed` (`runs/excerpts/release_1_4_signoff.txt`). `make handoff` built release 1.4's set from run 29's layouts, 34 files checked against the manifest. A second build from an empty folder of the commit with the views was not run for lack of time, and the determinism of the changed clock tree stage rests on two stage runs that gave byte-equal databases and on run 29's clock tree stage, which equalled them (record of runs 26 and on, sections 7 and 8). Release 1.4 is built from commit 172f80a (tag `v1.4`), whose build inputs equal 62d246c's. The figures of release 1.4 in this file come from run 29.
 
 Release 1.3 is signed off as well. It has revision 1's function (the history port interlock and the ID revision field, ID 0x4E530104) in `rtl/` and `tb/`, a `clk` copy of the APB request and its address decode in the register bank, a 1.0 ns transition limit in every SDC, and the flow fixes of the run records. Run 24 built it by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 286c3b2 with an empty build folder (1 h 40 min), and its top views were committed. Run 25 ran the same command on commit 0a5f65b, again from an empty build folder (1 h 34 min), and gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed` on the committed views, with every own check passing. `signoff run --release` then passed at both levels on run 25's build folder with the pending list empty: `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed` (`runs/excerpts/release_1_3_signoff.txt`). Release 1.3 is built from commit 0a5f65b (tag `v1.3`), the commit of run 25 and of both release runs; the commits after it change documents and records only. The figures of release 1.3 in this file come from runs 24 and 25 (`runs/run24_release_1_3_builds.rst`), whose layouts are the same. The workload power missed its release aim, which release 1.4 answers.
 
@@ -175,7 +175,7 @@ The aims of the release are given below, read at sign-off with release 1.3's ext
 
 `make handoff` builds release 1.4's set from run 29's layouts: 34 files checked against the manifest (each level now has `NAME_power_run.rpt` beside `NAME_power.rpt`), with the workload power of the block with its tiles at 86.59 mW typical and 72.23 mW slow on the solve window and 18.91 mW and 15.81 mW over the whole run (`runs/excerpts/handoff_run29.txt`). The 100 worst setup endpoints of the top are in `runs/excerpts/lisbon_nse_release_1_4_setup_histogram.txt`. Three of the ten worst are enables of the new line entry gates (+0.400 ns), which had 2.9 ns or more on ideal clocks at placement, because a latch-based gate closes earlier than its registers by its leaf insertion.
 
-The tiles are unchanged, so more than half of the window's power (50.13 mW) lies outside what this release changes. The release 1.3 figures on the window come from run 25's layout read again with the window (run record 26, section 2). The whole-run figures of release 1.4 were read the same way, from run 29's layout with the window left out of a scratch copy of the configurations and the tile's whole-run 1.088 mW set as its macro power. The development build (run 27) gave 87.39 mW on the window, setup +0.180 ns and a skew of 0.450 ns, since its clock tree stage sized one buffer differently (run record 26, sections 6 and 7).
+The tiles are unchanged, so more than half of the window's power (50.13 mW) lies outside what this release changes. The release 1.3 figures on the window come from run 25's layout read again with the window (record of runs 26 and on, section 2). The whole-run figures of release 1.4 were read the same way, from run 29's layout with the window left out of a scratch copy of the configurations and the tile's whole-run 1.088 mW set as its macro power. The development build (run 27) gave 87.39 mW on the window, setup +0.180 ns and a skew of 0.450 ns, since its clock tree stage sized one buffer differently (record of runs 26 and on, sections 6 and 7).
 
 ## Verification
 
