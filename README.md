@@ -179,7 +179,7 @@ The tiles are unchanged, so more than half of the window's power (50.13 mW) lies
 
 ## Verification
 
-The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not from the RTL, and checks every result word and the history contents against the reference model's cases. Its twelve runs take 6.5 s together and pass at both levels, on the RTL and on the netlists, and the tile is tested where it stands in the top. The sign-off command's coverage and mutant bars are met at both levels. The project's own checks are `scripts/xcheck` (four-state Icarus run, no control output unknown after reset), `scripts/scan_shift` (shift through every chain of the netlists), `scripts/gated_share.py`, `scripts/flat_timing.tcl` (stall and broadcast paths across the hierarchy, the skew across it, and every signal driver annotated), `scripts/check_floorplan.tcl`, `scripts/ir_sum.py`, `scripts/log_warnings.py` (warnings of every stage log by message ID, failing on a message that reaches its print limit), the comparison of the own history SRAM model with the kit's (`tests/sram_compare`), the proof of the gated modules against release 1.3 (`scripts/gate_equiv`), the power window check (`scripts/power_window`), the power breakdown (`scripts/power_breakdown`) and the idle point (`scripts/idle_power`). Each was seen to fail once on a deliberately broken input. `make signoff` runs all of them after the sign-off command. `.ci/run` passed its 12 steps with an empty `HOME` in a clean clone of commit e899e08 (16 min 26 s), the commit of release 1.4's RTL.
+The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not from the RTL, and checks every result word and the history contents against the reference model's cases. Its twelve runs take 6.5 s together and pass at both levels, on the RTL and on the netlists, and the tile is tested where it stands in the top. The sign-off command's coverage and mutant bars are met at both levels. The project's own checks are `scripts/xcheck` (four-state Icarus run, no control output unknown after reset), `scripts/scan_shift` (shift through every chain of the netlists), `scripts/gated_share.py`, `scripts/flat_timing.tcl` (stall and broadcast paths across the hierarchy, the skew across it, and every signal driver annotated), `scripts/check_floorplan.tcl`, `scripts/ir_sum.py`, `scripts/log_warnings.py` (warnings of every stage log by message ID, failing on a message that reaches its print limit), the comparison of the own history SRAM model with the kit's (`tests/sram_compare`), the proof of the gated modules against release 1.3 (`scripts/gate_equiv`), the power window check (`scripts/power_window`), the power breakdown (`scripts/power_breakdown`) and the idle point (`scripts/idle_power`). Each was seen to fail once on a deliberately broken input. `make signoff` runs all of them after the sign-off command. `.ci/run` passed its 12 steps with an empty `HOME` in a clean clone of commit 3b2d623 (17 min 23 s), the commit that records release 1.4, and in a clean clone of e899e08, the commit of its RTL (16 min 26 s).
 
 Weaknesses that are known and not yet answered:
 
