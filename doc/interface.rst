@@ -5,7 +5,7 @@ LISBON-NSE interface specification
 1. Overview
 ===========
 
-LISBON-NSE takes source injections on a 32-bit valid/ready stream, solves the configured passes once per step tick, and sends the node voltages on a second 32-bit valid/ready stream. Software configures it through an APB slave on its own clock. The streams and the tick are synchronous to ``clk``, and the APB is synchronous to ``pclk``, which is asynchronous to ``clk``. The arithmetic, the ring rules and the step sequence are those of the LISBON-NSE specification, sections 4 to 8. The tables below are written for ``LANES`` = 4, where a pass has 24 nodes.
+LISBON-NSE takes source injections on a 32-bit valid/ready stream, solves the configured passes once per step tick, and sends the node voltages on a second 32-bit valid/ready stream. Software configures it through an APB slave on its own clock. The streams and the tick are synchronous to ``clk``, and the APB is synchronous to ``pclk``, which is asynchronous to ``clk``. ``clk`` runs at up to 140 MHz and ``pclk`` at up to 50 MHz, and ``pclk`` must not be faster than ``clk``. The arithmetic, the ring rules and the step sequence are those of the LISBON-NSE specification, sections 4 to 8. The tables below are written for ``LANES`` = 4, where a pass has 24 nodes.
 
 2. Top ports
 ============
@@ -90,7 +90,7 @@ Lane  Nodes in output order
 
 ``step_tick`` is registered at its pin. A tick is a rising edge of the registered signal, so the tick must be low for at least one ``clk`` edge and high for at least the next one. Ticks are counted only while the run bit is set and the ring clear has ended. The counting, the pending limit of 7 and the overrun count are those of the LISBON-NSE specification, section 6.
 
-If edge E is the first ``clk`` edge that samples ``step_tick`` high, and the solver is idle with no tick pending, the step starts at edge E + TICK_TO_START, with TICK_TO_START = 2. A step completes at the later of the edge that delivers its last result word and the edge that makes its last history write. STEP_CYCLES gives the number of cycles from the start edge to the completion edge of the last completed step, and MAX_STEP_CYCLES the largest such number since the run bit was set. The testbench's ``step_cycles`` figure is the larger of its own count, from edge E to the edge that delivers the step's last result word, and TICK_TO_START + MAX_STEP_CYCLES.
+If edge E is the first ``clk`` edge that samples ``step_tick`` high, and the solver is idle with no tick pending, the step starts at edge E + TICK_TO_START, with TICK_TO_START = 2. A step completes at the later of the edge that delivers its last result word and the edge that makes its last history write. A pending step starts 2 edges after the completion edge of the step before. A step in which no pass runs completes 7 cycles after its start. The prefetch reads the rings at the second to fifth edges after the start, and with the software rules held the last history write comes at most 8 cycles after the edge that delivers the step's last result word. STEP_CYCLES gives the number of cycles from the start edge to the completion edge of the last completed step, and MAX_STEP_CYCLES the largest such number since the run bit was set. The testbench's ``step_cycles`` figure is the larger of its own count, from edge E to the edge that delivers the step's last result word, and TICK_TO_START + MAX_STEP_CYCLES.
 
 A tick, a step start, a step completion and a change of the run state are each decided in one cycle. For a tick sampled within 3 cycles of one of the other events, which of the two comes first is free. Every other tick is counted, added to the overrun count or ignored exactly as section 6 of the LISBON-NSE specification gives.
 
@@ -155,7 +155,7 @@ LINE[e]            10:8     FAR              RW      far end, whose ring receive
 LINE[e]            16:11    DELAY            RW      line delay in steps
 =================  =======  ===============  ======  ===================================================================
 
-A pass p has SOURCES + W columns, where W is the number of enabled line ends with PASS = p. Its source columns come first, followed by the incoming waves of those line ends in ascending e. A pass runs in step s when PHASE is EVERY, or EVEN with s even, or ODD with s odd. A line end is slow when the PHASE of its pass is EVEN or ODD. Software keeps BASE + SOURCES + W within 256, NODE below 6 x ``LANES`` and the FAR entries paired. These rules are not checked.
+A pass p has SOURCES + W columns, where W is the number of enabled line ends with PASS = p. Its source columns come first, followed by the incoming waves of those line ends in ascending e. A pass runs in step s when it has at least one column and PHASE is EVERY, or EVEN with s even, or ODD with s odd. A line end is slow when the PHASE of its pass is EVEN or ODD. Software keeps BASE + SOURCES + W within 256, NODE below 6 x ``LANES`` and the FAR entries paired. These rules are not checked.
 
 The writes below are refused with ``pslverr`` and have no effect. The checks use the shadow tables as they stand when the write arrives.
 
@@ -188,8 +188,12 @@ Wherever two requests can meet on one address or resource, the outcome is given 
 +================================+==============================================================================+
 | APB and the solver on a        | The APB access is made only in a bubble of that tile's feeder, a cycle with  |
 | coefficient macro              | no valid column at I1 and its stall copy clear. The cycles in which it waits |
-|                                | with the copy set are counted from the request, and the 256th cancels it     |
-|                                | with ``pslverr`` and no effect. Bubbles occur at least between steps.        |
+|                                | with the copy set are counted from the request's arrival at the feeder, 5    |
+|                                | ``clk`` edges after the ``pclk`` edge that ends the setup phase (6 when the  |
+|                                | synchronizer resolves late, and later when fewer than 3 idle ``pclk`` cycles |
+|                                | follow the previous transfer, whose acknowledge must fall first), and the    |
+|                                | 256th cancels it with ``pslverr`` and no effect. Bubbles occur at least      |
+|                                | between steps.                                                               |
 +--------------------------------+------------------------------------------------------------------------------+
 | APB write to a coefficient     | Free. Software loads a matrix into words that no active pass reads and then  |
 | word that a running pass reads | switches BASE in the shadow table.                                           |
@@ -244,14 +248,20 @@ Wherever two requests can meet on one address or resource, the outcome is given 
 | hardware clear of RUN in one   |                                                                              |
 | cycle                          |                                                                              |
 +--------------------------------+------------------------------------------------------------------------------+
-| RUN set again while a step     | The ring clear starts once that step is complete. If RUN is cleared during   |
-| completes                      | the clear, the clear finishes and RUNNING stays 0.                           |
+| RUN set again while a step     | The ring clear starts once that step is complete. PENDING and STEP are       |
+| completes                      | cleared when the clear starts, and MAX_STEP_CYCLES at the write, so it then  |
+|                                | holds that step's cycles. If RUN is cleared again before that step is        |
+|                                | complete, no clear is made. If RUN is cleared during the clear, the clear    |
+|                                | finishes and RUNNING stays 0. If RUN is set again before an interrupted      |
+|                                | clear has ended, that clear goes on and RUNNING is set at its end.           |
 +--------------------------------+------------------------------------------------------------------------------+
 | An APB access while the other  | An access to a ``clk`` resource completes at once with ``pslverr`` and no    |
 | domain is in reset             | effect. ID reads are answered normally.                                      |
 +--------------------------------+------------------------------------------------------------------------------+
 | An access in flight when a     | It may or may not take effect. Under ``rst_n`` it completes with             |
-| reset asserts                  | ``pslverr``, and under ``presetn`` it is dropped.                            |
+| reset asserts                  | ``pslverr``, or normally when its answer reached the ``pclk`` side before    |
+|                                | that side saw the reset (up to 3 ``pclk`` edges after the assertion). A      |
+|                                | write that completes normally was made. Under ``presetn`` it is dropped.     |
 +--------------------------------+------------------------------------------------------------------------------+
 
 
@@ -270,7 +280,9 @@ Reset          During the reset                                             Afte
 ``presetn``    ``pready``, ``pslverr`` and ``prdata`` are 0, so no          the slave leaves reset 2 ``pclk`` edges
                transfer completes. The streams and the steps go on          after the release (3 at most). An access
                                                                             presented earlier waits with ``pready``
-                                                                            low and then completes normally
+                                                                            low, also until the ``clk`` side has
+                                                                            finished an access that the reset
+                                                                            dropped, and then completes normally
 Both           all of the above                                             as for both resets alone
 =============  ===========================================================  ===========================================
 

@@ -207,7 +207,7 @@ Both            every register                                              the 
 
 No port accepts a transfer while the logic behind it is in reset. After ``rst_n`` the solver stays stopped, with ``src_ready`` low and ticks ignored, until software sets the run bit. While the ``pclk`` side sees the ``clk`` domain in reset, it completes every access to a ``clk`` resource at once with ``pslverr``.
 
-Each reset must be held low for at least 4 ``pclk`` periods (80 ns) with both clocks running. The other domain sees an assertion through a two-flop synchronizer, which takes up to three edges of the slower ``pclk`` (one to sample it and two to pass it on), and the handshake flop is cleared at the next edge. A reset of 4 ``pclk`` periods has therefore cleared both handshake flops and every synchronizer before it ends, so no stale request or acknowledge survives it. The same length covers the ``clk`` side, which needs about 4 ``clk`` periods (29 ns).
+Each reset must be held low for at least 4 ``pclk`` periods (80 ns) with both clocks running. The other domain sees an assertion through a two-flop synchronizer, which takes up to three edges of the slower ``pclk`` (one to sample it and two to pass it on), and the handshake flop is cleared at the next edge. A reset of 4 ``pclk`` periods has therefore cleared both handshake flops and every synchronizer before it ends, so no stale acknowledge survives it. A memory access that ``presetn`` drops is still made or cancelled on the ``clk`` side, and the next access waits until then. The same length covers the ``clk`` side, which needs about 4 ``clk`` periods (29 ns).
 
 9. Floorplan
 ============
