@@ -422,32 +422,46 @@ The flow's hierarchical synthesis keeps some registers that the flat RTL count m
 
 The ``clk`` registers that stay free are listed below with their reasons. They are 188 flops in the synthesis that the table's groups come from (the count above differs by one flop). A gate toggles on every ``clk`` edge like about two flop clock pins, so a group of fewer than five registers is not gated.
 
-==============================================================  =========  ==========================================================
-Registers                                                       Count      Reason
-==============================================================  =========  ==========================================================
-Synchronizers and reset synchronizers                           8          load on every edge
-Register bank ``req_copied``, ``mem_req``                       2          load on every edge
-Register bank ``drop``                                          1          must set while the window fields hold
-Register bank ``ack``, ``mem_busy``, ``run``, ``framing_error``,  5          single flags with their own conditions
-``tick_overflow``
-Sequencer state (``run_state``, ``step_state``, ``step_idle``),   16         load on every edge
-tick samples, ``run_q``, ``clear_start``, ``step_done``,
-prefetch start, ``pending``, ``stall_copy``
-Sequencer ``restart_q``, ``gen_valid``, ``col_a_valid``,         6          single flags with their own conditions
-``col_b_valid``, ``prefetch_seen``, ``last_word_taken``
-Sequencer I0 flags and shadow pipeline I1 to I8                 39         load on every edge without a hub stall
-Crossbar ``captured_valid``, ``a_men``, ``hist_wr_done``,        6          load on every edge, or single flags
-``clear_active``, ``apb_pending``
-Collector handshake and FIFO (``shift_*``, ``take_*``,            18         load on every edge
-``rd_capture``, pointers, ``fifo_count``, ``res_valid``)
-Collector ``pending_valid``, ``undrained``, ``capture_lane``,    10         small groups with their own conditions
-``rd_lane``, ``chain_busy``, ``chain_position``
-Assembler read tracking, FIFO pointers and count, ``src_ready``  24         load on every edge
-Assembler ``fetch_active``, ``fetch_ring``, ``apb_pending``      4          small groups with their own conditions
-Feeders (6) ``access_pending``, read and done flags, stall and  36         load on every edge, or single flags
-valid copies
-Broadcast stages (4) valid, request and done flags              13         load on every edge, or single flags
-==============================================================  =========  ==========================================================
++----------------------------------------------------------------+-------+------------------------------------------+
+| Registers                                                      | Count | Reason                                   |
++================================================================+=======+==========================================+
+| Synchronizers and reset synchronizers                          | 8     | load on every edge                       |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Register bank ``req_copied``, ``mem_req``                      | 2     | load on every edge                       |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Register bank ``drop``                                         | 1     | must set while the window fields hold    |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Register bank ``ack``, ``mem_busy``, ``run``,                  | 5     | single flags with their own conditions   |
+| ``framing_error``, ``tick_overflow``                           |       |                                          |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Sequencer state (``run_state``, ``step_state``,                | 16    | load on every edge                       |
+| ``step_idle``), tick samples, ``run_q``, ``clear_start``,      |       |                                          |
+| ``step_done``, prefetch start, ``pending``, ``stall_copy``     |       |                                          |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Sequencer ``restart_q``, ``gen_valid``, ``col_a_valid``,       | 6     | single flags with their own conditions   |
+| ``col_b_valid``, ``prefetch_seen``, ``last_word_taken``        |       |                                          |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Sequencer I0 flags and shadow pipeline I1 to I8                | 39    | load on every edge without a hub stall   |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Crossbar ``captured_valid``, ``a_men``, ``hist_wr_done``,      | 6     | load on every edge, or single flags      |
+| ``clear_active``, ``apb_pending``                              |       |                                          |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Collector handshake and FIFO (``shift_*``, ``take_*``,         | 18    | load on every edge                       |
+| ``rd_capture``, pointers, ``fifo_count``, ``res_valid``)       |       |                                          |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Collector ``pending_valid``, ``undrained``, ``capture_lane``,  | 10    | small groups with their own conditions   |
+| ``rd_lane``, ``chain_busy``, ``chain_position``                |       |                                          |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Assembler read tracking, FIFO pointers and count,              | 24    | load on every edge                       |
+| ``src_ready``                                                  |       |                                          |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Assembler ``fetch_active``, ``fetch_ring``, ``apb_pending``    | 4     | small groups with their own conditions   |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Feeders (6) ``access_pending``, read and done flags, stall and | 36    | load on every edge, or single flags      |
+| valid copies                                                   |       |                                          |
++----------------------------------------------------------------+-------+------------------------------------------+
+| Broadcast stages (4) valid, request and done flags             | 13    | load on every edge, or single flags      |
++----------------------------------------------------------------+-------+------------------------------------------+
 
 Each module changed in release 1.4 must stay cycle-equal to release 1.3 with every gated register taken as a register on ``clk`` that loads when its gate's enable or test enable is high, and with ``scan_en`` low.
 

@@ -1,6 +1,6 @@
-=================================================
+===================================================
 Runs 18 and 19: the revision 1 change (release 1.2)
-=================================================
+===================================================
 
 Run 18 developed the layout change of revision 1 (specification, section 15, at commit 0064d1a) on release 1.1's signed-off top. It ran ``make rev1-final`` with ``FLOW_THREADS=8`` in a copy of run 17's build folder, whose top the clean rebuild of commit 38b09c5 had reproduced, and each try started again from release 1.1's final database. Run 19 is the release run from an empty build folder (section 6).
 

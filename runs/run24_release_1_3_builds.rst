@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Runs 24 and 25: release 1.3 from an empty build folder
-=====================================================
+======================================================
 
 Runs 24 and 25 build release 1.3 twice from a clean clone with an empty build folder, by ``FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record``. Run 24 is the first build of the current flow, whose views were then committed, and run 25 is the second build, which must match them. Two flow changes came before run 24, both in the top's repair rounds and hold stage. Each run took its own clone and build folder under ``/var/cache``.
 

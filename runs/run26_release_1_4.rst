@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Runs 26 and on: release 1.4, power recovery
-==========================================
+===========================================
 
 Release 1.4 recovers power in the top's clock tree and registers, with the function, the throughput, the APB latency and release 1.3's margins kept. This record gives release 1.3's power read again on the solve window, its breakdown by part, the prediction for each lever, and the runs that built release 1.4.
 
@@ -26,16 +26,16 @@ Sign-off counts transitions in (from, to], so the window holds exactly 2,195 ``c
 
 Release 1.3 was read again from run 25's layout with the window set (``signoff run --only power,ir`` at both levels). The tile's windowed report was not taken up by the top in that partial run (sign-off noted that the tile's power was only what Liberty and ``power.macro_mw`` state), so the top's windowed figure was read once more with ``macro_mw.nse_tile`` set by hand to the tile's windowed 8.356 mW. That setting was not committed. The whole-run figures are run 25's.
 
-=========================  ============  ==========  ============  ==========
-Figure (typical, mW)       Top, window   Top, run    Tile, window  Tile, run
-=========================  ============  ==========  ============  ==========
-``power_mw``               97.72         27.92       8.356         1.088
-``clock_power_mw``         15.50         12.39       2.159         0.656
-``sequential_power_mw``    11.25         6.62        3.152         0.257
-``combinational_power_mw`` 2.26          0.64        3.044         0.175
-``macro_power_mw``         68.70         8.27        0             0
-IR drop                    0.172%        0.132%      0.097%        0.052%
-=========================  ============  ==========  ============  ==========
+==========================  ===========  ========  ============  =========
+Figure (typical, mW)        Top, window  Top, run  Tile, window  Tile, run
+==========================  ===========  ========  ============  =========
+``power_mw``                97.72        27.92     8.356         1.088
+``clock_power_mw``          15.50        12.39     2.159         0.656
+``sequential_power_mw``     11.25        6.62      3.152         0.257
+``combinational_power_mw``  2.26         0.64      3.044         0.175
+``macro_power_mw``          68.70        8.27      0             0
+IR drop                     0.172%       0.132%    0.097%        0.052%
+==========================  ===========  ========  ============  =========
 
 Note that ``macro_power_mw`` holds the six tiles as well as the SRAMs. Release 1.3's 8.27 mW over the whole run are 1.74 mW of SRAMs and 6.53 mW of tiles, and on the window 18.57 mW and 50.13 mW.
 
@@ -90,7 +90,7 @@ Levers 2 and 3 were first tried at the clock tree stage on release 1.3's placeme
 ==========================================  ===================  =====================
 Figure at the clock tree stage              Release 1.3's tree   Sized tree
 ==========================================  ===================  =====================
-Clock cells buf_16 / buf_8 / buf_4 / buf_2 1078 / 32 / 10 / 98  219 / 522 / 283 / 212
+Clock cells buf_16 / buf_8 / buf_4 / buf_2  1078 / 32 / 10 / 98  219 / 522 / 283 / 212
 Clock cell power, whole-run activity        11.12 mW             6.33 mW
 M, slow (spread)                            2.026 ns (0.515)     2.135 ns (0.492)
 Tile pins, M less pin arrival               1.105 to 1.213 ns    1.099 to 1.211 ns
