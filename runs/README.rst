@@ -49,6 +49,8 @@ Run    Level       Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC  
 28     lisbon_nse  global route    +0.07      0.00       n/a     0         n/a    2,780,397    run26_release_1_4.rst
 29     nse_tile    sign-off        +0.194     0.00       +0.078  0         0      164,363      run26_release_1_4.rst
 29     lisbon_nse  sign-off        +0.373     0.00       +0.070  0         0      2,789,246    run26_release_1_4.rst
+30     nse_tile    sign-off        +0.194     0.00       +0.078  0         0      164,363      run26_release_1_4.rst
+30     lisbon_nse  sign-off        +0.373     0.00       +0.070  0         0      2,789,246    run26_release_1_4.rst
 =====  ==========  ==============  =========  =========  ======  ========  =====  ===========  =================================
 
-Area is the cell area of the tile, and at the top the cell and macro area over the core, as the placer reports it. ``rev1`` is the revision 1 change of the top (``signoff/lisbon_nse_rev1.toml`` at commit 0064d1a), whose placement is release 1.1's with 71 cells added. Run 20's top figure is the functional setup of the clock tree stage's own report, run 23 rebuilt run 22's top from its route database, and run 21's top figures are the sign-off command's timing on a run whose tile GDS was not built, so its layout checks did not run. Run 26's tile sign-off failed its netlist simulations, and its top was stopped in the route stage. Run 27's top failed only the comparison of the committed views with the rebuilt ones, and run 28, a clean build, was stopped at global route once its clock tree differed from run 27's. Run 29's figures are those of its second sign-off run, with its own views committed.
+Area is the cell area of the tile, and at the top the cell and macro area over the core, as the placer reports it. ``rev1`` is the revision 1 change of the top (``signoff/lisbon_nse_rev1.toml`` at commit 0064d1a), whose placement is release 1.1's with 71 cells added. Run 20's top figure is the functional setup of the clock tree stage's own report, run 23 rebuilt run 22's top from its route database, and run 21's top figures are the sign-off command's timing on a run whose tile GDS was not built, so its layout checks did not run. Run 26's tile sign-off failed its netlist simulations, and its top was stopped in the route stage. Run 27's top failed only the comparison of the committed views with the rebuilt ones, and run 28, a clean build, was stopped at global route once its clock tree differed from run 27's. Run 29's figures are those of its second sign-off run, with its own views committed. Run 30 is the second build of release 1.4 from an empty folder, on the committed views.

@@ -232,4 +232,18 @@ Clock power, whole run          12.39         6.73          -45.7%
 Idle point (own figure)         21.79         12.26         -43.8%
 ==============================  ============  ============  ========
 
-Against the predictions of section 4, the top's clock tree fell by 6.86 mW and the registers' clock pins by 3.43 mW on the window, 10.3 mW in all against the 9.8 mW that the aim needs. The tiles and SRAMs did not change. Not run: a second build of the commit with the views from an empty folder, for lack of time in the session.
+Against the predictions of section 4, the top's clock tree fell by 6.86 mW and the registers' clock pins by 3.43 mW on the window, 10.3 mW in all against the 9.8 mW that the aim needs. The tiles and SRAMs did not change. The second build of the commit with the views from an empty folder was run later, as run 30 (section 10).
+
+10. Run 30: the second build
+============================
+
+Run 30 ran ``FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 03d9e13, which holds run 29's views and recorded figures, with an empty build folder, from 14:43 to 16:37 (113 min, exit status 0). The commits after 172f80a change documents and records only. Both levels signed off on the committed views, and every own check passed (``runs/excerpts/release_1_4_second_build_run30.txt``).
+
+::
+
+    SIGNOFF PASS nse_tile: 28 passed; not applicable: lock, frozen, macros, levels, faults, record
+    SIGNOFF PASS lisbon_nse: 30 passed; not applicable: lock, frozen, faults, record
+
+The recorded figures that the run wrote equal the committed ones, so the clone had no changed file after it. The inputs of the top's repair rounds equal run 29's to the last digit, and so do the sign-off figures: setup +0.194 ns at the tile and +0.373 ns at the top, hold +0.078 and +0.070 ns, 87.43 mW on the window with the top's clock tree at 8.64 mW, and 20,515 placed cells at the top. The own checks gave the same figures as on run 29's folder (section 8): the gate proof 7 of 7 with its wrong-enable case failing, the window on both files, the breakdown at 0.00% from sign-off, the idle point at 12.259 mW, 93.6% and 99.9% behind gates, skew 0.438 ns slow and 0.290 ns fast, IR drop 0.273%, both scan shifts and both floorplan checks. The stage log check read 45 logs with the warnings of run 29's 46, the one less being the picture's log (``image_final.log``), which ``make signoff`` does not make.
+
+The top's stages took 24 s (synthesis), 133 s (placement), 280 s (clock tree), 303 s (global route), 1,095 s (route, 4.4 GB), 1,958 s (repair rounds, 4.4 GB), 391 s (hold) and 34 s (final), with no other run beside them.

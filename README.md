@@ -8,7 +8,7 @@ The picture shows the routed top of run 29, release 1.4's build from an empty fo
 
 ## Status
 
-Release 1.4 is signed off. It recovers power in the top's clock tree and registers with release 1.3's function: 42 new clock gates in the top's RTL, a register tree sized to its loads, and power read on the solve window (section Release 1.4). Run 29 built commit 62d246c by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder (1 h 30 min to the views). Its top views differed from the committed ones, which came from the development build (run 27), so they were committed (5784152) and the same command was run again on run 29's folder, where every stage was up to date. It gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed`, and every own check passed. `signoff run --release` then passed at both levels on run 29's folder in a checkout of commit 172f80a with the pending list empty: `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed` (`runs/excerpts/release_1_4_signoff.txt`). `make handoff` built release 1.4's set from run 29's layouts, 34 files checked against the manifest. A second build from an empty folder of the commit with the views was not run for lack of time, and the determinism of the changed clock tree stage rests on two stage runs that gave byte-equal databases and on run 29's clock tree stage, which equalled them (record of runs 26 and on, sections 7 and 8). Release 1.4 is built from commit 172f80a (tag `v1.4`), whose build inputs equal 62d246c's. The figures of release 1.4 in this file come from run 29.
+Release 1.4 is signed off. It recovers power in the top's clock tree and registers with release 1.3's function: 42 new clock gates in the top's RTL, a register tree sized to its loads, and power read on the solve window (section Release 1.4). Run 29 built commit 62d246c by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder (1 h 30 min to the views). Its top views differed from the committed ones, which came from the development build (run 27), so they were committed (5784152) and the same command was run again on run 29's folder, where every stage was up to date. It gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed`, and every own check passed. `signoff run --release` then passed at both levels on run 29's folder in a checkout of commit 172f80a with the pending list empty: `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed` (`runs/excerpts/release_1_4_signoff.txt`). `make handoff` built release 1.4's set from run 29's layouts, 34 files checked against the manifest. Run 30, the second build from an empty folder, ran the same command in a clean clone of commit 03d9e13, which holds run 29's views, and gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed` on the committed views in 1 h 53 min, with the recorded figures, the repair rounds and every own check equal to run 29's (record of runs 26 and on, section 10, and `runs/excerpts/release_1_4_second_build_run30.txt`). Release 1.4 is built from commit 172f80a (tag `v1.4`), whose build inputs equal 62d246c's; the commits after it change documents and records only. The figures of release 1.4 in this file come from run 29.
 
 Release 1.3 is signed off as well. It has revision 1's function (the history port interlock and the ID revision field, ID 0x4E530104) in `rtl/` and `tb/`, a `clk` copy of the APB request and its address decode in the register bank, a 1.0 ns transition limit in every SDC, and the flow fixes of the run records. Run 24 built it by `FLOW_THREADS=8 make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 286c3b2 with an empty build folder (1 h 40 min), and its top views were committed. Run 25 ran the same command on commit 0a5f65b, again from an empty build folder (1 h 34 min), and gave `SIGNOFF PASS nse_tile: 28 passed` and `SIGNOFF PASS lisbon_nse: 30 passed` on the committed views, with every own check passing. `signoff run --release` then passed at both levels on run 25's build folder with the pending list empty: `SIGNOFF PASS nse_tile: 30 passed` and `SIGNOFF PASS lisbon_nse: 32 passed` (`runs/excerpts/release_1_3_signoff.txt`). Release 1.3 is built from commit 0a5f65b (tag `v1.3`), the commit of run 25 and of both release runs; the commits after it change documents and records only. The figures of release 1.3 in this file come from runs 24 and 25 (`runs/run24_release_1_3_builds.rst`), whose layouts are the same. The workload power missed its release aim, which release 1.4 answers.
 
@@ -16,7 +16,7 @@ Release 1.2 is signed off and is built from commit 0064d1a (tag `v1.2`): release
 
 The die is 3,981.12 x 994.14 um with a core of 3,980.16 x 986.58 um.
 
-Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4) with revision 1 in the RTL, the testbench of twelve runs with the own history SRAM model and its comparison with the kit's model, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the repair rounds and the hold stage as scripted stages, the planned clock tree sized to its loads, the top's clock gates with their proof against release 1.3, the power window, breakdown and idle point, the hand-off set (`make handoff`) and the integration notes (`doc/integration.rst`). Closed in release 1.4: every aim of the release (section Release 1.4). Open: a second build of release 1.4 from an empty folder with its views committed, and the items under Weaknesses.
+Closed: specification and interface, reference model and bench cases, every RTL unit at full size (`LANES` = 4) with revision 1 in the RTL, the testbench of twelve runs with the own history SRAM model and its comparison with the kit's model, constraints of both modes at both levels, both levels from synthesis to GDS by `make` with the repair rounds and the hold stage as scripted stages, the planned clock tree sized to its loads, the top's clock gates with their proof against release 1.3, the power window, breakdown and idle point, the hand-off set (`make handoff`) and the integration notes (`doc/integration.rst`). Closed in release 1.4: every aim of the release (section Release 1.4). Closed after it: the second build of release 1.4 from an empty folder on its committed views (run 30). Open: the items under Weaknesses.
 
 ## Targets and results
 
@@ -179,7 +179,7 @@ The tiles are unchanged, so more than half of the window's power (50.13 mW) lies
 
 ## Verification
 
-The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not from the RTL, and checks every result word and the history contents against the reference model's cases. Its twelve runs take 6.5 s together and pass at both levels, on the RTL and on the netlists, and the tile is tested where it stands in the top. The sign-off command's coverage and mutant bars are met at both levels. The project's own checks are `scripts/xcheck` (four-state Icarus run, no control output unknown after reset), `scripts/scan_shift` (shift through every chain of the netlists), `scripts/gated_share.py`, `scripts/flat_timing.tcl` (stall and broadcast paths across the hierarchy, the skew across it, and every signal driver annotated), `scripts/check_floorplan.tcl`, `scripts/ir_sum.py`, `scripts/log_warnings.py` (warnings of every stage log by message ID, failing on a message that reaches its print limit), the comparison of the own history SRAM model with the kit's (`tests/sram_compare`), the proof of the gated modules against release 1.3 (`scripts/gate_equiv`), the power window check (`scripts/power_window`), the power breakdown (`scripts/power_breakdown`) and the idle point (`scripts/idle_power`). Each was seen to fail once on a deliberately broken input. `make signoff` runs all of them after the sign-off command. `.ci/run` passed its 12 steps with an empty `HOME` in a clean clone of commit 3b2d623 (17 min 23 s), the commit that records release 1.4, and in a clean clone of e899e08, the commit of its RTL (16 min 26 s).
+The testbench (`tb/lisbon_nse_tb.sv`) was written from the specification, not from the RTL, and checks every result word and the history contents against the reference model's cases. Its twelve runs take 6.5 s together and pass at both levels, on the RTL and on the netlists, and the tile is tested where it stands in the top. The sign-off command's coverage and mutant bars are met at both levels. The project's own checks are `scripts/xcheck` (four-state Icarus run, no control output unknown after reset), `scripts/scan_shift` (shift through every chain of the netlists), `scripts/gated_share.py`, `scripts/flat_timing.tcl` (stall and broadcast paths across the hierarchy, the skew across it, and every signal driver annotated), `scripts/check_floorplan.tcl`, `scripts/ir_sum.py`, `scripts/log_warnings.py` (warnings of every stage log by message ID, failing on a message that reaches its print limit), the comparison of the own history SRAM model with the kit's (`tests/sram_compare`), the proof of the gated modules against release 1.3 (`scripts/gate_equiv`), the power window check (`scripts/power_window`), the power breakdown (`scripts/power_breakdown`) and the idle point (`scripts/idle_power`). Each was seen to fail once on a deliberately broken input. `make signoff` runs all of them after the sign-off command. `.ci/run` passed its 12 steps with an empty `HOME` in a clean clone of commit 03d9e13 (12 min 19 s), the commit of run 30, in a clean clone of commit 3b2d623 (17 min 23 s), the commit that records release 1.4, and in a clean clone of e899e08, the commit of its RTL (16 min 26 s).
 
 Weaknesses that are known and not yet answered:
 
