@@ -171,7 +171,7 @@ Release  Layout                          Tag, commit       ID          Change
 1.1      run 17, planned clock tree      v1.1, 38b09c5     0x4E530004  clock tree, repair and antenna views
 1.2      run 18, revision 1 on run 17    v1.2, 0064d1a     0x4E530104  history port interlock, ID revision field
 1.3      run 25, second build            v1.3, 0a5f65b     0x4E530104  revision 1 in the RTL, request copy, margins
-1.4      run 29, clean build             v1.4, 172f80a     0x4E530104  clock gates, sized clock tree, power window
+1.4      runs 29 and 30 (second build)   v1.4, 172f80a     0x4E530104  clock gates, sized clock tree, power window
 =======  ==============================  ================  ==========  =================================================
 
 Release 1.2 changes two rows of the interface specification's section 7 and adds one. An APB history read that meets a port A write of its word now waits and returns the word as written, where its data was not specified, and an APB history write that meets the prefetch's read of its word waits a cycle, where the step could read an undefined operand. Software needs no change, but the longer waits can add up to two ``clk`` cycles to a history read and one to a history write. ID bits 15:8 carry the revision, 1 in release 1.2.
