@@ -90,7 +90,7 @@ Lane  Nodes in output order
 
 ``step_tick`` is registered at its pin. A tick is a rising edge of the registered signal, so the tick must be low for at least one ``clk`` edge and high for at least the next one. Ticks are counted only while the run bit is set and the ring clear has ended. The counting, the pending limit of 7 and the overrun count are those of the LISBON-NSE specification, section 6.
 
-If edge E is the first ``clk`` edge that samples ``step_tick`` high, and the solver is idle with no tick pending, the step starts at edge E + TICK_TO_START, with TICK_TO_START = 2. A step completes at the later of the edge that delivers its last result word and the edge that makes its last history write. A pending step starts 2 edges after the completion edge of the step before. A step in which no pass runs completes 7 cycles after its start. The prefetch reads the rings at the second to fifth edges after the start, and with the software rules held the last history write comes at most 8 cycles after the edge that delivers the step's last result word. STEP_CYCLES gives the number of cycles from the start edge to the completion edge of the last completed step, and MAX_STEP_CYCLES the largest such number since the run bit was set. The testbench's ``step_cycles`` figure is the larger of its own count, from edge E to the edge that delivers the step's last result word, and TICK_TO_START + MAX_STEP_CYCLES.
+If edge E is the first ``clk`` edge that samples ``step_tick`` high, and the solver is idle with no tick pending, the step starts at edge E + TICK_TO_START, with TICK_TO_START = 2. A step completes at the later of the edge that delivers its last result word and the edge that makes its last history write. If port A makes an APB history write at the edge after that edge, the step completes at that edge instead. A pending step starts 2 edges after the completion edge of the step before. A step in which no pass runs completes 7 cycles after its start, or 8 under the same rule. The prefetch reads the rings at the second to fifth edges after the start, and with the software rules held the last history write comes at most 8 cycles after the edge that delivers the step's last result word. STEP_CYCLES gives the number of cycles from the start edge to the completion edge of the last completed step, and MAX_STEP_CYCLES the largest such number since the run bit was set. The testbench's ``step_cycles`` figure is the larger of its own count, from edge E to the edge that delivers the step's last result word, and TICK_TO_START + MAX_STEP_CYCLES.
 
 A tick, a step start, a step completion and a change of the run state are each decided in one cycle. For a tick sampled within 3 cycles of one of the other events, which of the two comes first is free. Every other tick is counted, added to the overrun count or ignored exactly as section 6 of the LISBON-NSE specification gives.
 
